@@ -1,0 +1,188 @@
+Kano-GRD design review
+======================
+
+The plan was reviewed before design work began, from the requirements and the
+plan alone. Concrete cases were worked through it cycle by cycle and its
+budgets were recomputed, and only faults that could be shown with a failing
+case were kept. Each row gives that case, its severity, the fix now in the
+specification and the test or run that covers it. None of these runs has been
+made yet.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - Channel 0 of one record covers rows 1 to 8, its channels 1 to 3 fall
+       outside and take no cycle, and channel 0 of the next record covers rows
+       6 to 13. Cell (0, 7, x) is then updated three row cycles apart, and the
+       later read is captured on the edge of the earlier write. With forwarding
+       from the sum register only, the first update is lost. Two cycles apart
+       it is lost the same way.
+     - high
+     - Each accumulator keeps its sum register and two history registers with
+       word addresses and takes the newest match. The bank model returns an
+       unknown value for a read and a write of one word on one edge.
+     - ``test=forward``, ``tests/lanes4``, ``tests/accum``
+     - not yet run
+   * - R2
+     - With the accumulators in lane order, x0 = 0 and then x0 = 2 on the same
+       row put cell x = 5 in lane 5 and one cycle later in lane 3. The
+       one-cycle loop then needs an eight-way lane select over 512 bits, a
+       third crossbar in the pocket at the notch corner, and about 2,000 wires
+       across a 63 um cut that has about 2,300 tracks.
+     - high
+     - Accumulate in bank order. Products are rotated into bank order before
+       the add, every forward stays inside one bank, and the read-side rotator
+       serves the flush.
+     - ``test=forward``, slow-corner setup of the accumulate loop, placed
+       congestion map
+     - not yet run
+   * - R3
+     - At four lanes with x0 = 5, the second half-row (x = 9 to 12, banks 1
+       to 4) was rotated by 5 into banks 5, 6, 7 and 0.
+     - medium
+     - Half-row h is rotated by (x0 + 4h) mod 8.
+     - ``tests/lanes4``
+     - not yet run
+   * - R4
+     - The 15-cycle bound held for channel 0 only. Channel 3 of a record
+       writes its first cell 35 cycles after the handshake.
+     - medium
+     - The bound applies to the first channel of a record entering an idle
+       block, from the visibility beat's handshake. Later channels wait for
+       the row stage, which is contention.
+     - ``tests/latency``
+     - not yet run
+   * - R5
+     - A header followed by a flush command. The parser counted an error and
+       discarded beats up to the next ``tlast``, which was the flush command
+       itself, so the subgrid was never streamed out.
+     - high
+     - The beat kind follows from ``tuser`` and ``tlast`` alone. A flush
+       always runs and drops a pending header, and nothing is discarded up to
+       a ``tlast``.
+     - ``test=framing``
+     - not yet run
+   * - R6
+     - During an APB read of a kernel word, the main domain raises the
+       acknowledge and ``rst_n`` then clears the holding register before the
+       APB side samples it. The read returns 0 with an OKAY response.
+     - high
+     - Handshake payload and staging registers have no reset, and the
+       receiving side acts once, on the synchronized rising edge of the
+       request.
+     - ``test=main_reset``, ``test=apb_reset``
+     - not yet run
+   * - R7
+     - ``rst_n`` is held low for four cycles while the counters' clock gate is
+       disabled. The counter flops see no edge and still read 1,000 after the
+       reset, and ``m_axis_tvalid`` can stay high through it.
+     - high
+     - Every clock gate's enable includes its own domain's reset.
+     - ``test=main_reset``, ``tests/fourstate``
+     - not yet run
+   * - R8
+     - The ``pclk`` copy of the main domain's ready bit was reset to 0 by
+       ``apb_presetn``. An access in the first ``pclk`` cycles after
+       ``apb_presetn`` then ended with PSLVERR although ``rst_n`` had not been
+       asserted.
+     - medium
+     - The ``pclk`` synchronizers of main-domain status have no reset.
+     - ``test=apb_reset``
+     - not yet run
+   * - R9
+     - With 2.5 ns outside on each side of a 5 ns ``pclk`` and 150 ps of
+       uncertainty, any combinational path from an APB input to
+       ``apb_pready`` or ``apb_prdata`` has -150 ps before any logic.
+     - high
+     - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops, and
+       every access has at least one wait state.
+     - Functional-mode port timing at the slow corner
+     - not yet run
+   * - R10
+     - The middle third holds four banks with their channels (about
+       2,000 um2) and the lanes (about 3,600 um2 before repair) in about
+       7,350 um2. That is about 88% full against a 54% core.
+     - medium
+     - Region sizes come from a per-unit area table made at trial synthesis,
+       and the lanes start just east of the kernel table.
+     - Placed utilization of each region, in the floorplan run record
+     - not yet run
+   * - R11
+     - Each macro input needs about 63 ps of hold at the fast corner. About
+       750 live inputs at five buffers each need about 3,700 hold buffers,
+       400 on each bank edge, and the scan paths need about 1,850 more.
+     - medium
+     - The macro clock pins are taken about 60 ps ahead of the flops that
+       drive them, and hold buffers are budgeted at about 10% of cells.
+     - Hold buffer count and fast-corner hold after clock tree synthesis, in
+       the run record
+     - not yet run
+   * - R12
+     - A group of four banks draws about 14 mW over about 2,000 um2, several
+       times the mean power density of the block, so the drop near the notch
+       corner can exceed 3%.
+     - medium
+     - M8 and M9 are widened over both bank groups, and the drop is computed
+       with trial-synthesis power before the outline is fixed.
+     - Sign-off IR check and the grid's drop map
+     - not yet run
+
+The review also worked through the following and found them sound: the
+walker's 26-bit sums at both extremes, floor and phase for negative
+coordinates, the row saturation point and the 20-bit lane range, bank word
+addresses for negative and crossing x0, the kernel read timing, the throughput
+of 8 and 16 cycles, the flush order and its skid depth, the 128-cycle clear,
+the record and flush port paths, the SRAM read path, and the idle and
+quarter-load estimates.
+
+A later review of the plan, made the same way, found three further faults.
+
+.. list-table:: Later review
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - Software holds the input after a header has been accepted and before
+       its visibility beat. If a pending header counted as busy, the block
+       would never become idle, and the kernel table could not be loaded.
+     - high
+     - A pending header alone counts as idle, and it is kept through the
+       table load.
+     - ``test=hold``
+     - not yet run
+   * - S2
+     - After a short ``apb_presetn``, the acknowledge of an access abandoned
+       by the reset is still high when a new access raises its request, and
+       it completes the new access with the old response.
+     - high
+     - After ``apb_presetn`` the request and ``apb_pready`` stay low for at
+       least four ``pclk`` cycles, and then until the synchronized acknowledge
+       is low.
+     - ``test=apb_reset``, with one-cycle resets across the phases of ``clk``
+       and ``pclk``
+     - not yet run
+   * - S3
+     - ``s_axis_tready`` came from a flop reset by the registered reset, so it
+       stayed high for the first cycle of ``rst_n`` and a beat could enter
+       logic in reset. Gating the port with ``rst_n`` does not fit the budget,
+       since 909 - 27 - 410 - 410 = 62 ps is left for the path.
+     - medium
+     - The ready and valid flops clear directly from ``rst_n``, and the logic
+       behind them resets from a copy one cycle later. The ports are specified
+       as closed from the first edge that samples ``rst_n`` low.
+     - ``test=main_reset``
+     - not yet run

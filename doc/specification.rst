@@ -1,0 +1,849 @@
+Kano-GRD specification
+======================
+
+Kano-GRD is the visibility gridder slice of the radio imaging accelerator. The
+accelerator carries 32 slices beside its HBM3E stacks, and each slice grids one
+band of spectral channels. A slice takes records of four channels, convolves
+each visibility with a separable 8 x 8 kernel and adds the 64 weighted values
+into a 16 x 16 subgrid held for each channel. A flush streams the subgrid to
+the memory controller's write combiner and clears it.
+
+The block is hardened flat in ASAP7 at 1.1 GHz, one eighth of the 8.8 Gb/s
+HBM3E pin rate, so a flush matches the memory controller's word clock. It has
+about 50,000 placed cells and nine SRAM macros inside a notched outline. The
+ports, beat formats, arithmetic, registers and every outcome seen at the ports
+are specified in the interface document (``doc/interface.rst``). This document
+describes how the block is built.
+
+
+Data flow
+---------
+
+A record enters on the west edge as a header beat and a visibility beat. The
+ingress checks the framing and holds the header until its visibility beat
+arrives. The walker steps through the four channels, adding du and dv for each,
+and splits every coordinate into a footprint origin and one of 128 phases. It
+also works out which footprint rows and columns fall inside the subgrid and
+counts the cells that do not.
+
+Each channel's phases are compared with the phases whose taps are held. On a
+mismatch the kernel fetch reads a word from the kernel table, which is a single
+256 x 128 SRAM with the u taps in the lower half and the v taps in the upper
+half. The row stage then issues the footprint rows that lie in the subgrid, one
+per cycle, and scales the visibility by the row tap. The lanes scale the row
+value by the column taps, one lane for each column.
+
+The products are rotated from lane order into bank order and added into the
+subgrid. The subgrid is spread over eight 128 x 64 register files so that the
+eight columns of a footprint row always fall in eight different banks. Each
+bank has its own accumulator, which forwards updates still in flight so that
+none is lost. A flush reads two cells per cycle through the read-side rotator,
+writes zero behind itself and streams the cells out on the east edge, below the
+notch.
+
+Control, status, the kernel table port and the counters are reached over APB on
+``pclk``. The APB register file sits on the south edge and reaches the main
+domain through synchronizers and a request and acknowledge handshake.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``kano_ingress``
+     - Two-entry skid buffer at the pins, framing, header register
+   * - Walker
+     - ``kano_walker``
+     - Channel coordinates, origin and phase split, row and column range,
+       dropped-cell count, registered phase compare
+   * - Kernel fetch
+     - ``kano_kfetch``
+     - Tags, up to two table reads per channel, two tap buffers for each axis
+   * - Kernel table
+     - ``kano_ktable``
+     - Wrapper of ``fakeram_256x128``, shared between the fetch and APB
+   * - Row stage
+     - ``kano_row``
+     - Row issue, visibility times row tap, rounding and saturation to 16 bits
+   * - Lanes
+     - ``kano_lane`` x ``LANES``
+     - Row value times column tap, rounding to 20 bits
+   * - Rotators
+     - ``kano_rotator`` x 2
+     - Write side turns lane products into bank order. Read side turns bank
+       words into flush beat order.
+   * - Accumulators
+     - ``kano_accum`` x 8
+     - One per bank. 32-bit complex add with forwarding from a sum register
+       and two history registers.
+   * - Grid banks
+     - ``kano_bank`` x 8
+     - Wrapper of ``fakeregfile_128x64``
+   * - Flush and clear
+     - ``kano_flush``
+     - Drain wait, 512-cycle read and zero walk, four-entry output skid
+       buffer, 128-cycle clear after reset
+   * - Counters
+     - ``kano_counters``
+     - The seven event counters
+   * - APB
+     - ``kano_apb``
+     - Register file on ``pclk``
+   * - Crossings
+     - ``kano_cdc``
+     - Request and acknowledge handshake, status synchronizers
+   * - Wrappers
+     - ``kano_sync``, ``kano_clock_gate``
+     - Two-flop synchronizer, integrated clock gate
+
+Each module is in its own file, ``rtl/<module>.sv``, and ``kano_grd`` is the
+top level. ``LANES`` is 8 as planned and may be 4. The banks stay at eight for
+either value.
+
+The units from the ingress to the lanes form the front end, and the rotators,
+accumulators, banks and flush unit form the back end. Every signal that crosses
+between them comes from a flop.
+
+.. list-table:: Front end to back end
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Signal
+     - Cycle
+     - Meaning
+   * - ``issue_valid``
+     - R
+     - A row is issued
+   * - ``issue_channel[1:0]``
+     - R
+     - Channel
+   * - ``issue_row[3:0]``
+     - R
+     - Row y
+   * - ``issue_rotation[2:0]``
+     - R
+     - Bank of lane 0, (x0 + 4h) mod 8 for half-row h
+   * - ``issue_lane_valid[LANES-1:0]``
+     - R
+     - The lane's column lies in the subgrid
+   * - ``issue_lane_high[LANES-1:0]``
+     - R
+     - Bit 3 of the lane's column
+   * - ``product_re``, ``product_im``
+     - R+5
+     - 20-bit products of each lane, in lane order
+   * - ``front_busy``
+     - any
+     - A record or channel is held in the front end beyond the header
+       register
+   * - ``flush_request``
+     - any
+     - A flush command is waiting, held until ``flush_done``
+   * - ``flush_done``
+     - any
+     - Pulse from the flush unit at the end of a flush
+   * - ``back_busy``
+     - any
+     - A row is issued but not yet written, or a flush or the clear runs
+   * - ``main_ready``
+     - any
+     - The main domain is out of reset and the clear has finished
+
+
+Pipeline
+--------
+
+At eight lanes one footprint row is issued per cycle. The table follows the
+first channel of a record through an empty pipeline, counting from the
+visibility beat's handshake (cycle 0), with both kernel words read from the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Row cycle
+     - Stage
+   * - 1
+     -
+     - Walker. Coordinates, origin, phases and row range are registered, and
+       so is the phase compare, so the table's chip enable comes from a flop.
+   * - 2
+     -
+     - Kernel read of the v word
+   * - 3
+     -
+     - Kernel read of the u word
+   * - 4
+     - R
+     - Row issue. The row descriptor is registered.
+   * - 5, 6
+     - R+1, R+2
+     - Row multiply, rounding and saturation
+   * - 7
+     - R+3
+     - Lane multiply. The bank read address is loaded at the end of the
+       cycle.
+   * - 8
+     - R+4
+     - Lane rounding, products registered. The bank captures the read address
+       at the end of the cycle.
+   * - 9
+     - R+5
+     - Bank read data. Products are rotated into bank order and registered,
+       and so are the forward match flags.
+   * - 10
+     - R+6
+     - Accumulate and forward into the sum register
+   * - 11
+     - R+7
+     - The sum register drives the write port. The bank writes at the end of
+       the cycle.
+
+The first cell write comes at cycle 11, within the bound of 15 given in the
+interface document. A channel with all eight rows in the subgrid occupies the
+row stage for 8 cycles, and a record for 32. The kernel fetch runs one channel
+ahead of the row issue, so its two reads cost no cycle while a channel takes
+two or more row cycles.
+
+At four lanes every issued row takes two half-row cycles, columns 0 to 3 and
+then 4 to 7, each timed as its own row cycle in the table. Half-row h is
+rotated by (x0 + 4h) mod 8. A half-row with no column in the subgrid still
+takes its cycle, which keeps the issue logic the same for every row.
+
+
+Bank mapping and forwarding
+---------------------------
+
+Cell (c, y, x) lives in bank x mod 8 at word {c[1:0], y[3:0], x[3]}. The bank
+word holds {im[31:0], re[31:0]}. The eight columns of a footprint row are eight
+consecutive values of x, so they fall in eight different banks, and the
+rotation of a row is the bank of its lane 0, x0[2:0]. Each bank sees at most one
+read and one write per cycle. A negative or crossing x0 needs nothing special,
+because only x0[2:0] and bit 3 of each in-range column are used.
+
+The accumulators work in bank order. The write-side rotator turns the lane
+products into bank order before the add, so the values of one cell stay in one
+accumulator and every forward is local to one bank.
+
+A row issued in cycle R has its read address captured at the end of R+4 and
+its write at the end of R+7. A later row issued at R+d reads at the end of
+R+d+4. For d of 1 or 2 that read comes before the earlier write and returns an
+old value. For d of 3 it falls on the same edge as the write, and the macro
+returns an unknown value. From d of 4 on the read sees the write. Rows and
+whole channels outside the subgrid take no cycle, so the same channel of two
+consecutive records can update one cell 1, 2 or 3 row cycles apart.
+
+Each accumulator therefore keeps three registers with their word addresses and
+valid bits: the sum register (distance 1) and two history registers (distances
+2 and 3). It takes the newest register whose word matches, or else the bank
+data, and adds the product. The match is computed from the row descriptor at
+issue and registered at R+5, so the loop from the sum register through the
+four-way select and the 32-bit adder back to the sum register closes in one
+cycle. The adders are parallel-prefix adders, for the reason given in
+Exercises in DAT110 Methods for Electronic System Design and Verification,
+section 3.1.
+
+
+Kernel fetch and reuse
+----------------------
+
+The walker compares each channel's phases with the held tags in the cycle
+before the fetch and registers the result. The fetch then reads at most two
+words, v first, into one of the two tap buffers of each axis. One buffer serves
+the row stage and lanes for the current channel while the other is filled for
+the next.
+
+A matching tag reuses the buffer that holds those taps without a read.
+Consecutive channels land on the same phase when the step between them does
+not cross a phase boundary, which is common on short baselines. The tag rules
+and their counters are given in the interface document.
+
+The kernel table has one port. APB reaches it only while the block is idle,
+and while an APB table access runs the ingress issues nothing, so the fetch and
+APB do not compete for the port. A table write invalidates both tags.
+
+
+Flush and clear
+---------------
+
+A flush command leaves the ingress as ``flush_request``. The flush unit waits
+until the front end and back end are empty, which means that every earlier
+update has been written. It then reads two banks in each of 512 cycles, beat i
+reading banks 2 * i[1:0] and 2 * i[1:0] + 1 at word {i[8:7], i[6:3], i[2]}.
+Each word is written to zero in the cycle after its read, never on the same
+edge, and the next read of that bank comes four beats later at another word.
+
+The read-side rotator places the two bank words in beat order, and the beats go
+through a four-entry skid buffer to ``m_axis``. The output flops drive the pins
+directly. The read stalls on the skid buffer's registered fill level, so
+``m_axis_tready`` reaches only the skid buffer's own control flops. Records
+behind a flush wait until it ends.
+
+After ``reset`` falls the flush unit runs the clear. In cycle n of the 128 every
+bank writes zero to word n. ``main_ready`` rises when the clear ends.
+
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` drives everything except the APB register file, which runs on
+``pclk``. The two clocks are asynchronous.
+
+``rst_n`` is sampled by one flop at the pin, whose output ``reset`` resets every
+register on ``clk`` one cycle later. The flops of ``s_axis_tready`` and
+``m_axis_tvalid`` clear directly from the raw ``rst_n``, so both ports close on
+the first edge that samples it low. Gating the port with ``rst_n`` after the
+flop would leave 62 ps (see `Budgets`_). ``apb_presetn`` likewise gives
+``apb_reset`` through one pin flop, and the flop of ``apb_pready`` clears
+directly from the raw ``apb_presetn``. Every register has a synchronous reset
+or none. Datapath registers, handshake payloads and the ``pclk`` synchronizers
+of main-domain status have no reset.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``hold``
+     - pclk to clk
+     - ``kano_sync``, reset by ``reset``
+   * - ``idle``, ``ready``
+     - clk to pclk
+     - ``kano_sync`` without reset
+   * - Request
+     - pclk to clk
+     - ``kano_sync``, reset by ``reset``. The main domain acts once, on its
+       rising edge.
+   * - Acknowledge
+     - clk to pclk
+     - ``kano_sync`` without reset
+   * - Request payload (kind, address, 96-bit data)
+     - pclk to clk
+     - Held while the request is high, no reset
+   * - Response payload (error, 96-bit data or 32-bit counter)
+     - clk to pclk
+     - Held while the acknowledge is high, no reset
+
+A ``KCMD`` write or a counter read raises the request with its payload. The
+main domain checks ``main_ready`` and idle, carries out the access or returns an
+error, loads the response and raises the acknowledge. The APB side completes
+the access when it sees the acknowledge, then lowers the request, and the main
+domain lowers the acknowledge in turn. Because payloads have no reset and the
+main domain acts only on a rising request, a reset of either side in the middle
+of a handshake never delivers a cleared word as valid. After ``apb_presetn``
+the APB side keeps the request and ``apb_pready`` low for at least four
+``pclk`` cycles and then until the synchronized acknowledge is low, so an old
+acknowledge cannot complete a new access.
+
+The crossings are constrained by ``set_max_delay -ignore_clock_latency`` of
+0.909 ns in both directions and ``set_false_path -hold`` between the clocks.
+The bound of one ``clk`` period keeps every payload bit settled before the
+synchronized request or acknowledge that follows it is used, two destination
+edges after it arrives. No other exception is set between the clocks.
+
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` the clocks run at 1.1 GHz and 200 MHz. In
+``shift`` both clocks run at 10 ns and ``scan_en`` is high.
+
+Every flop is a scan flop with a synchronous reset. Nine chains are stitched by
+location after placement, chains 0 to 7 on ``clk`` and chain 8 on ``pclk``, and
+no chain crosses a clock. The RTL declares the scan ports and ties
+``scan_out`` low, and the flow connects them. ``scan_en`` drives the test input
+of every clock gate, so every gated flop shifts. The SRAM macros are not in the
+chains.
+
+
+Clock gating
+------------
+
+Every register group with an enable sits behind a ``kano_clock_gate``: the
+ingress, walker, tap buffers, multiplier input registers, lane and accumulator
+registers, bank write data, flush unit and counters. The multiplier input
+registers hold their value while no row is issued, which gives the multipliers
+operand isolation without extra gates. The wrapper is a latch
+that is transparent while the clock is low, and an AND gate. Synthesis maps it
+to the kit's integrated clock gate.
+
+Every gate's enable includes its own domain's reset (``reset`` or
+``apb_reset``), because a synchronous reset needs a clock edge. Flops without
+an enable, such as the synchronizers and the reset pin flops, are not gated.
+The macro clock pins take ``clk`` ungated, and the macros' own read and write
+enables stop their activity. At least 85% of flops must be gated.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 8 18 24
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - Grid banks, 128 x 64, one read and one write port
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - 2,247
+   * - Kernel table, 256 x 128, single port
+     - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.0
+     - 1,404
+
+The nine macros take 3,651 um2. Their pins are on the left edge on M4, and
+they obstruct M1 to M4. The kit's model of the register file has the wrong
+ports, so the project keeps its own simulation models in ``sim/``. The bank
+model returns an unknown value when one word is read and written on the same
+edge. Each bank's write mask is tied to all ones.
+
+The macros' Liberty models are typical only. Sign-off derates them by 10%, and
+every figure that rests on them, timing at the macro pins and all SRAM power,
+is an estimate.
+
+The macros have about 750 live inputs (80 per bank and 106 on the table), and
+each needs about 63 ps of hold at the fast corner. Their clock pins are taken
+from the register tree after clock tree synthesis, about 60 ps ahead of the
+flops that drive them. This removes most of the several thousand hold buffers
+that the inputs would otherwise need, and the inputs have setup slack to spare.
+
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as wide as tall with a notch in the
+north-east corner, a third of the width by two fifths of the height. The notch
+holds the transpose buffer of the shared FFT engine and contains no cells,
+pins, wires or straps.
+
+The first estimate is 6,600 um2 of cells and 3,651 um2 of macros. At the
+starting utilization of 54% that needs (6,600 + 3,651) / 0.54, about 19,000 um2
+of core. With width W = 2H the notched area is 2H^2 - (2H/3)(2H/5) =
+26H^2/15, so H is about 105 um, W about 210 um and the notch about 70 x 42 um.
+Trial synthesis replaces these figures (see `Trial synthesis`_), and the
+outline is fixed at RTL freeze. Signals route on M1 to M7.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 20 46 12 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - ``s_axis_*``
+     - 132
+     - M4, M6
+   * - East, below the notch
+     - ``m_axis_*``
+     - 131
+     - M4, M6
+   * - South
+     - ``apb_*``, ``pclk``, ``apb_presetn``, ``scan_*``, with ``clk`` and
+       ``rst_n`` near the middle
+     - 104
+     - M5, M7
+
+Data flows from west to east. The kernel table stands in the west third,
+mirrored so that its pins face the kernel fetch. Signals that cross it use M5
+to M7 or the strip it leaves free. The eight banks wrap the notch's inner corner
+in two groups of four, one below the notch and one west of it. All bank pins
+face west, with a routing channel on each pin side. The banks are placed in R0
+and the kernel table in MY.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - West third
+     - Ingress next to the record pins, walker, kernel fetch, kernel table
+   * - Middle third
+     - Row stage and lanes, the lanes in column order starting just east of
+       the kernel table, and the bank group west of the notch with its
+       accumulators
+   * - Pocket south-west of the notch's inner corner
+     - Write-side rotator
+   * - East third, below the notch
+     - Bank group below the notch with its accumulators, read-side rotator,
+       flush unit and output skid buffer next to the flush pins
+   * - South strip
+     - APB register file and crossings above the APB pins
+
+Each accumulator sits at its bank's pins. Pipeline registers are grouped by
+data flow as in Exercises in DAT110 Methods for Electronic System Design and
+Verification, section 4.2, so that each lane's registers stay with the lane.
+The lane multipliers and both rotators converge on the bank pins near the
+notch's inner corner, where the worst congestion is expected. The middle third
+holds four banks with their channels (about 2,000 um2) as well as the lanes
+(about 3,600 um2 before repair) in about 7,350 um2, so it fills first. Region
+sizes come from the per-unit table of trial synthesis, with room for repair,
+clock and hold buffers.
+
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1
+     - Standard-cell rails
+   * - M5
+     - Straps, and straps over each macro that tie its M4 supply pins
+   * - M6
+     - Straps
+   * - M8, M9
+     - Mesh, widened over both bank groups. The M9 straps are the block's
+       supply pins.
+
+No strap enters the notch. Each bank takes 3.5 mW and the kernel table 1.5 mW
+at full rate, 29.5 mW in all, which is about 42 mA at 0.7 V. A group of four
+banks draws 14 mW (20 mA) over about 2,000 um2, several times the block's mean
+density. Fed through a single path, that current would allow only about 1 ohm
+of grid resistance on each rail, so the mesh is made denser over the bank
+groups. The drop is computed with trial-synthesis power before the outline is fixed.
+
+Static drop is limited to 3% of 0.7 V, 21 mV, on each rail. The block is flat,
+so the whole 21 mV is its own, measured from its M9 supply pins. The drop in
+the chip grid above those pins is budgeted at chip level.
+
+
+Budgets
+-------
+
+The main clock period is 909 ps. Setup uncertainty takes 27 ps, leaving
+882 ps. The 5% derate raises late paths by 1.05, so a register-to-register
+path has about 882 / 1.05 = 840 ps of nominal delay for clock to output, logic
+and setup, less the derate on the unshared part of the clock tree. The budget
+applies with scan flops and clock gates in place and with the synchronous reset
+in every flop's data path.
+
+.. list-table:: Port budgets at the slow corner
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path
+     - Outside
+     - Inside
+   * - ``s_axis_*`` and ``rst_n`` in
+     - 410 ps
+     - 909 - 27 - 410 = 472 ps to the first register
+   * - ``s_axis_tready`` out
+     - 410 ps
+     - 472 ps from the clock root to the pin
+   * - ``m_axis_tready`` in
+     - 360 ps
+     - 909 - 27 - 360 = 522 ps into the skid buffer
+   * - ``m_axis_*`` out
+     - 360 ps
+     - 522 ps from the clock root to the pin
+   * - ``apb_*`` in and out
+     - 2.5 ns
+     - 5,000 - 150 - 2,500 = 2,350 ps
+
+The clock insertion delay of a port register adds to an input budget and is
+taken from an output budget. The port registers therefore sit at the pins on
+short clock branches. A combinational path from ``rst_n`` to ``s_axis_tready``
+would have 909 - 27 - 410 - 410 = 62 ps, which is why those flops clear from
+the pin instead. A combinational path from an APB input to an APB output would
+have 5,000 - 2,500 - 2,500 - 150 = -150 ps before any logic, which is why the
+APB outputs come from flops.
+
+.. list-table:: Other budgets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Hold, fast corner
+     - 8 ps uncertainty
+   * - Crossings
+     - 909 ps maximum delay, no hold check
+   * - Scan shift
+     - 10 ns on both clocks, 2.5 ns at every port
+   * - SLVT cells
+     - At most 25% of cells, LVT unrestricted
+   * - Hold buffers
+     - About 10% of cells, mostly at macro inputs and on scan paths
+   * - Idle standard-cell power
+     - At most 15% of full load
+   * - Quarter load (records in one slot in four)
+     - At most 40% of full load
+   * - Gated flops
+     - At least 85%
+   * - Static IR drop
+     - 21 mV on each rail
+
+The paths expected to limit the clock are the accumulate and forward loop, the
+lane multipliers and rotators at the bank pins near the notch corner, and the
+phase compare that enables the kernel table, which is registered in the walker
+so that it resolves at the start of the cycle.
+
+
+Trial synthesis
+---------------
+
+The figures below come from the first synthesis at full size. They set the
+region sizes and the outline, which is then fixed at RTL freeze.
+
+.. list-table:: Units after trial synthesis
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Flops
+     - Gated flops
+   * - ``kano_ingress``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_walker``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_kfetch`` and ``kano_ktable``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_row``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_lane``, all lanes
+     - to be measured
+     - to be measured (first estimate 3,600)
+     - to be measured
+     - to be measured
+   * - ``kano_rotator``, both
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_accum``, all eight
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_flush``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_counters``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``kano_apb`` and ``kano_cdc``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - Total
+     - to be measured (planned 50,000 placed)
+     - to be measured (first estimate 6,600)
+     - to be measured
+     - to be measured
+
+.. list-table:: Sizing decisions
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Planned
+     - Chosen
+   * - ``LANES``
+     - 8
+     - to be measured
+   * - Core area (um2)
+     - 19,000
+     - to be measured
+   * - Outline width x height (um)
+     - 210 x 105
+     - to be measured
+   * - Notch width x height (um)
+     - 70 x 42
+     - to be measured
+   * - Utilization over the notched core
+     - 54%
+     - to be measured
+   * - Scan chain length, ``clk`` chains and ``pclk`` chain (flops)
+     -
+     - to be measured
+
+
+Verification
+------------
+
+The specification and a bit-exact reference model in ``model/`` come first.
+The self-checking top-level testbench is written from the interface document,
+independently of the RTL. Every run compares every flushed cell and every
+counter with the reference model.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Sustained full load with every footprint inside the subgrid. Prints
+       ``FIGURE channel_cycles N`` and gives the activity for full-load power.
+   * - ``test=quarter``
+     - Records in one slot in four, for quarter-load power
+   * - ``test=idle``
+     - Clocks running with no records, for idle power
+   * - ``test=forward``
+     - Updates of one cell at distances 1, 2 and 3 row cycles, made by
+       skipped rows and channels
+   * - ``test=edges``
+     - Footprints on and beyond every edge, negative coordinates, channels
+       wholly outside, dropped-cell counts
+   * - ``test=rounding``
+     - Rounding ties of both signs, the row saturation case, extreme taps and
+       values
+   * - ``test=kernel``
+     - Table load and read-back, reuse and tag invalidation, ``KCMD`` while
+       busy
+   * - ``test=flush``
+     - Flush under ``m_axis_tready`` backpressure, flush of an empty subgrid,
+       flush with updates in flight, flushes back to back
+   * - ``test=framing``
+     - Every pair of beat kinds
+   * - ``test=main_reset``
+     - ``rst_n`` alone in mid-traffic, mid-flush and at each handshake phase,
+       one-cycle resets, a beat and an access in the first cycle after the
+       clear
+   * - ``test=apb_reset``
+     - ``apb_presetn`` alone in mid-traffic and at each handshake phase,
+       one-cycle resets across the phases of ``clk`` and ``pclk``, an access
+       in the first cycle after
+   * - ``test=hold``
+     - Hold between header and visibility, a table load with a header
+       pending, idle reached under hold
+
+.. list-table:: Project tests
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Content
+   * - ``tests/accum``
+     - Accumulator alone. Forwarding at each distance, newest match,
+       bank data path.
+   * - ``tests/latency``
+     - First cell write of a record into an idle block, measured at the
+       datapath boundary against the bound of 15 cycles
+   * - ``tests/fourstate``
+     - Short four-state simulation in Icarus. No control output is unknown
+       after reset.
+   * - ``tests/lanes4``
+     - The testbench built with ``LANES`` = 4
+
+The project's own scripts also run a scan shift simulation through every chain
+on the netlist, and compute the targets that the sign-off command does not
+report: the two power ratios, the gated share, the SLVT share, utilization over
+the notched core, and clock skew and insertion delay. A check in CI holds the
+placed design to the floorplan and scan targets (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers).
+
+Test inputs written by the project are kept in ``tests/cases/`` and files taken
+from elsewhere in ``tests/fixtures/``. No run has been made yet.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - Target
+     - Value
+     - Measured by
+   * - Main clock
+     - 1.1 GHz at SS 0.63 V 100 C with 5% OCV, hold also at FF
+     - sign-off
+   * - APB clock
+     - 200 MHz, asynchronous
+     - sign-off
+   * - Setup uncertainty
+     - 27 ps on ``clk``, 150 ps on ``pclk``
+     - sign-off
+   * - Hold uncertainty
+     - 8 ps
+     - sign-off
+   * - Port delays
+     - 410 ps records, 360 ps flushes, 2.5 ns APB
+     - sign-off
+   * - Modes
+     - ``func``, and ``shift`` at 100 MHz
+     - sign-off
+   * - Throughput
+     - One channel every 8 cycles at eight lanes, 16 at four
+     - ``test=workload``
+   * - Flush length
+     - 512 cycles
+     - ``test=flush``
+   * - Latency
+     - At most 15 cycles to the first cell write
+     - ``tests/latency``
+   * - Accumulate and forward
+     - One cycle
+     - ``test=forward``, ``tests/accum``
+   * - SLVT share
+     - At most 25% of cells
+     - project script
+   * - Starting utilization
+     - 54%
+     - project script
+   * - Static IR drop
+     - 3% of 0.7 V, 21 mV, per rail
+     - sign-off
+   * - Idle standard-cell power
+     - At most 15% of full load
+     - project script, ``test=idle``
+   * - Quarter-load power
+     - At most 40% of full load
+     - project script, ``test=quarter``
+   * - Gated flops
+     - At least 85%
+     - project script
+   * - Routing layers
+     - Signals on M1 to M7, power grid up to M9
+     - CI floorplan check, sign-off
+
+Power is measured at TT on the routed netlist with extracted parasitics, from
+the activity of ``test=workload``, ``test=quarter`` and ``test=idle``. SRAM
+power rests on typical-only models and is marked as an estimate.

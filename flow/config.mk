@@ -1,0 +1,70 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export PLATFORM = asap7
+export DESIGN_NAME = kano_grd
+export DESIGN_NICKNAME = kano_grd
+
+# sources
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+RTL_FILES := $(shell cd $(PROJECT_DIR) && python3 -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(DESIGN_JSON)"))["files"]))')
+export VERILOG_FILES = $(filter-out %/kano_clock_gate.sv,$(RTL_FILES)) $(FLOW_DIR)/kano_clock_gate.v
+export SYNTH_HDL_FRONTEND = slang
+LANES ?= 8
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# macros
+MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeregfile_128x64.lef $(MACRO_VIEWS)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT comes first, so flops, clock gates and clock buffers are LVT; SLVT stays
+# near a sixth of the cells because ABC sees the LVT and RVT cells first.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+# the outline is a 212.22 x 106.11 um core with a 70.74 x 42.39 um notch at its
+# north-east corner, on a 1.08 um margin; the die notch matches the core notch
+export DIE_AREA = 0 0 214.38 0 214.38 65.88 143.64 65.88 143.64 108.27 0 108.27
+export CORE_AREA = 1.08 1.08 213.3 1.08 213.3 64.8 142.56 64.8 142.56 107.19 1.08 107.19
+export NOTCH_AREA = 143.64 65.88 214.38 108.27
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 0
+export SETUP_SLACK_MARGIN = 0
+
+# macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/seed.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 0
