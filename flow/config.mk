@@ -37,11 +37,11 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # floorplan
-# the outline is a 212.22 x 106.11 um core with a 70.74 x 42.39 um notch at its
-# north-east corner, on a 1.08 um margin; the die notch matches the core notch
-export DIE_AREA = 0 0 214.38 0 214.38 65.88 143.64 65.88 143.64 108.27 0 108.27
-export CORE_AREA = 1.08 1.08 213.3 1.08 213.3 64.8 142.56 64.8 142.56 107.19 1.08 107.19
-export NOTCH_AREA = 143.64 65.88 214.38 108.27
+# the outline is a 209.304 x 104.76 um core with a 69.768 x 41.85 um notch at
+# its north-east corner, on a 1.08 um margin; the die notch matches the core notch
+export DIE_AREA = 0 0 211.464 0 211.464 65.07 141.696 65.07 141.696 106.92 0 106.92
+export CORE_AREA = 1.08 1.08 210.384 1.08 210.384 63.99 140.616 63.99 140.616 105.84 1.08 105.84
+export NOTCH_AREA = 141.696 65.07 211.464 106.92
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 0
 export SETUP_SLACK_MARGIN = 0

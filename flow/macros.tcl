@@ -13,8 +13,10 @@ set corner_y [expr {$notch_y1 - $margin}]
 set site [[lindex [$block getRows] 0] getSite]
 set halo $::env(MACRO_ROWS_HALO_X)
 
-# channel in front of the pins, on top of the halo
+# channel in front of the pins, on top of the halo; it stops short of the
+# endcap that closes each row beside the macro
 set channel 2.16
+set endcap [expr {2 * [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth] / double($dbu)}]
 
 # lower-left corner on the site and row grid, lowered until the master's M4 pins
 # sit on M4 tracks
@@ -69,7 +71,7 @@ lassign [legal_origin $table_master $table_x $table_y] table_x table_y
 foreach name $table {
     place_macro -macro_name $name -location [list $table_x $table_y] -orientation MY -exact
     set table_east [expr {$table_x + $table_width}]
-    pin_channel $table_east $table_y [expr {$table_east + $halo + $channel}] [expr {$table_y + $table_height}]
+    pin_channel [expr {$table_east + $halo + $endcap}] $table_y [expr {$table_east + $halo + $channel}] [expr {$table_y + $table_height}]
 }
 
 # grid banks
@@ -93,7 +95,7 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
         lassign [legal_origin $bank_master [expr {$south_x + ($index - 4) * $bank_pitch}] $south_y] x y
     }
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    pin_channel [expr {$x - $halo - $channel}] $y $x [expr {$y + $bank_height}]
+    pin_channel [expr {$x - $halo - $channel}] $y [expr {$x - $halo - $endcap}] [expr {$y + $bank_height}]
 }
 
 # legal macros

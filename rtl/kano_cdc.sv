@@ -132,14 +132,12 @@ module kano_cdc (
     .clk_gated  (staging_clock)
   );
 
-  // the payload is held while the request is up, and it is only taken on the rising edge
+  // the payload is held while the request is up, and it is taken on the rising edge
   always_ff @(posedge staging_clock) begin
-    if (start) begin
-      staging_counter <= request_counter;
-      access_write <= request_write;
-      access_address <= request_address;
-      access_write_data <= request_data;
-    end
+    staging_counter <= request_counter;
+    access_write <= request_write;
+    access_address <= request_address;
+    access_write_data <= request_data;
   end
 
   assign counter_index = access_address[2:0];

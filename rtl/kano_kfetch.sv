@@ -58,7 +58,6 @@ module kano_kfetch #(
   output logic                   busy
 );
 
-  logic clk_tags;
   logic clk_fetched;
 
   // u read slot
@@ -91,14 +90,14 @@ module kano_kfetch #(
     end
   end
 
-  kano_clock_gate u_tags_gate (
+  kano_clock_gate u_fetched_gate (
     .clk        (clk),
     .enable     (channel_take | reset),
     .test_enable(scan_en),
-    .clk_gated  (clk_tags)
+    .clk_gated  (clk_fetched)
   );
 
-  always_ff @(posedge clk_tags) begin
+  always_ff @(posedge clk_fetched) begin
     if (reset) begin
       latest_u <= 1'b0;
       latest_v <= 1'b0;
@@ -120,13 +119,6 @@ module kano_kfetch #(
       fetched_first <= channel_take;
     end
   end
-
-  kano_clock_gate u_fetched_gate (
-    .clk        (clk),
-    .enable     (channel_take | reset),
-    .test_enable(scan_en),
-    .clk_gated  (clk_fetched)
-  );
 
   always_ff @(posedge clk_fetched) begin
     fetched_channel <= channel_index;

@@ -85,6 +85,10 @@ middle = (die.xMin() + die.xMax()) / 2
 wrong = []
 for term in block.getBTerms():
     name = term.getName()
+    if term.getSigType() in ("POWER", "GROUND"):
+        layers = {box.getTechLayer().getName() for pin in term.getBPins() for box in pin.getBoxes()}
+        check(layers == {"M9"}, f"{name} pins on {' '.join(sorted(layers))} (M9 planned)")
+        continue
     where = side(term)
     if name.startswith("s_axis_"):
         wanted = where == "west"

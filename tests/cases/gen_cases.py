@@ -880,7 +880,7 @@ def apb_reset(folder):
     script.apb_write(CTRL, 1)
     script.step(WAIT_TREADY, flags=0, a=400)
     script.wait(40)
-    script.step(PRESET_ACCESS, a=70, b=CTRL, d=1 << 32 | 0)
+    script.step(PRESET_ACCESS, a=130, b=CTRL, d=1 << 32 | 0)
     script.step(CHECK_PENDING, a=0)
 
     script.note("one-cycle apb_presetn at each phase of a KCMD write, block idle")
@@ -987,8 +987,10 @@ RUNS = [workload, quarter, idle, forward, edges, rounding, kernel, flush, framin
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's scripts and expected results from the reference model.")
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", type=Path, help="folder to write to (default: beside this script)")
     arguments = parser.parse_args()
-    folder = Path(__file__).resolve().parent
+    folder = arguments.out or Path(__file__).resolve().parent
+    folder.mkdir(parents=True, exist_ok=True)
     for run in RUNS:
         if arguments.names and run.__name__ not in arguments.names:
             continue

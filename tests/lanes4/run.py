@@ -55,7 +55,7 @@ def main():
     # build
     command = [
         "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "8",
-        "--top-module", bench["top"], f"-GLANES={arguments.lanes}", "-Mdir", str(build / "obj"),
+        "--top-module", bench["top"], "-Mdir", str(build / "obj"),
     ]
     if bench.get("timescale"):
         command += ["--timescale", bench["timescale"]]
@@ -69,8 +69,18 @@ def main():
     for macro in design.get("macros") or []:
         if isinstance(macro, dict):
             command += macro.get("model", [])
+    # the bench may not override the top's parameters, so the top is built from a copy with another default
+    top = Path(f"rtl/{design['top']}.sv")
+    copy = build / top.name
+    text = top.read_text()
+    default = "parameter int LANES = 8"
+    if default not in text:
+        print(f"FAIL: {top} has no '{default}'")
+        return 1
+    copy.write_text(text.replace(default, f"parameter int LANES = {arguments.lanes}", 1))
     sources = []
     for name in list(design["files"]) + list(bench["files"]):
+        name = str(copy) if Path(name) == top else name
         if name not in sources:
             sources.append(name)
     for model in ("sim/fakeregfile_128x64.sv", "sim/fakeram_256x128.sv"):
