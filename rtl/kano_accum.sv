@@ -56,7 +56,7 @@ module kano_accum (
   logic [6:0] stage_word [1:7];
   logic [1:0] stage_source [2:5];
   logic [3:0] select;
-  logic [1:0] entry_source;
+  logic [1:0] match_source;
 
   kano_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -76,22 +76,22 @@ module kano_accum (
     end
   end
 
-  // rows issued one to three cycles earlier are written too late for this row's read
+  // rows issued one to three cycles earlier are written too late for this row's read, the newest match wins
   always_comb begin
-    entry_source = FROM_BANK;
+    match_source = FROM_BANK;
     if (stage_valid[4] && stage_word[4] == stage_word[1])
-      entry_source = FROM_SECOND_HISTORY;
+      match_source = FROM_SECOND_HISTORY;
     if (stage_valid[3] && stage_word[3] == stage_word[1])
-      entry_source = FROM_FIRST_HISTORY;
+      match_source = FROM_FIRST_HISTORY;
     if (stage_valid[2] && stage_word[2] == stage_word[1])
-      entry_source = FROM_SUM;
+      match_source = FROM_SUM;
   end
 
   always_ff @(posedge clk_pipe) begin
     stage_word[1] <= entry_word;
     for (int stage = 2; stage <= 7; stage++)
       stage_word[stage] <= stage_word[stage-1];
-    stage_source[2] <= entry_source;
+    stage_source[2] <= match_source;
     for (int stage = 3; stage <= 5; stage++)
       stage_source[stage] <= stage_source[stage-1];
     select[0] <= stage_source[5] == FROM_SUM;

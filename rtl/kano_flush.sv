@@ -33,7 +33,7 @@ module kano_flush (
   logic       walking;
   logic       streaming;
   logic [8:0] beat;
-  logic [2:0] credits;
+  logic [2:0] outstanding;
   logic [1:0] fetch_valid;
   logic [1:0] fetch_last;
   logic       drained;
@@ -46,6 +46,7 @@ module kano_flush (
   logic [1:0] store_count;
   logic [1:0] store_read;
   logic [1:0] store_write;
+  logic       store_empty;
   logic       head_free;
   logic       head_from_store;
   logic       head_from_arrival;
@@ -60,7 +61,7 @@ module kano_flush (
   assign transfer = m_axis_tvalid & m_axis_tready;
 
   // a beat is read only when the skid buffer has room for it and every beat still in flight
-  assign issue = walking & (credits != 3'd4);
+  assign issue = walking & (outstanding != 3'd4);
 
   assign beat_start = issue;
   assign beat_rotation = {beat[1:0], 1'b0};
@@ -69,9 +70,10 @@ module kano_flush (
   assign arrive_last = fetch_last[1];
 
   // skid buffer moves
+  assign store_empty = store_count == 2'd0;
   assign head_free = ~m_axis_tvalid | m_axis_tready;
-  assign head_from_store = head_free & (store_count != 2'd0);
-  assign head_from_arrival = head_free & (store_count == 2'd0) & arrive_valid;
+  assign head_from_store = head_free & ~store_empty;
+  assign head_from_arrival = head_free & store_empty & arrive_valid;
   assign head_load = head_from_store | head_from_arrival;
   assign store_push = arrive_valid & ~head_from_arrival;
 
@@ -98,7 +100,7 @@ module kano_flush (
       walking <= 1'b0;
       streaming <= 1'b0;
       beat <= '0;
-      credits <= '0;
+      outstanding <= '0;
       fetch_valid <= '0;
       fetch_last <= '0;
       flush_read_enable <= '0;
@@ -125,7 +127,7 @@ module kano_flush (
       end
       if (transfer && m_axis_tlast)
         streaming <= 1'b0;
-      credits <= credits + 3'(issue) - 3'(transfer);
+      outstanding <= outstanding + 3'(issue) - 3'(transfer);
 
       for (int bank = 0; bank < 8; bank++)
         flush_read_enable[bank] <= issue && (bank / 2 == int'(beat[1:0]));
@@ -167,10 +169,12 @@ module kano_flush (
   always_ff @(posedge clk_control) begin
     if (reset)
       m_axis_tlast <= 1'b0;
-    else if (head_from_store)
-      m_axis_tlast <= store_last[store_read];
-    else if (head_free)
-      m_axis_tlast <= head_from_arrival & arrive_last;
+    else if (head_free) begin
+      if (store_empty)
+        m_axis_tlast <= arrive_valid & arrive_last;
+      else
+        m_axis_tlast <= store_last[store_read];
+    end
   end
 
   // skid buffer store
@@ -206,11 +210,12 @@ module kano_flush (
     .clk_gated   (clk_head)
   );
 
+  // the data select uses registered state only, so m_axis_tready reaches just the gate enables
   always_ff @(posedge clk_head) begin
-    if (head_from_store)
-      m_axis_tdata <= store_data[store_read];
-    else
+    if (store_empty)
       m_axis_tdata <= beat_data;
+    else
+      m_axis_tdata <= store_data[store_read];
   end
 
   assign count_flushes = flush_done;

@@ -20,8 +20,8 @@ module kano_rotator #(
 
   localparam int SPAN = 8;
 
-  // element p of the result takes element p - amount toward the banks, p + amount away from them.
-  // the inputs are spread over all eight positions first, so a rotation never drops an input
+  // output p takes input (p - amount) mod 8 toward the banks and input (p + amount) mod 8 from the banks.
+  // inputs are first spread over all eight positions with zeros, so a bank that gets no lane reads zero
   function automatic logic [OUTPUTS-1:0] rotate_marks(input logic [SPAN-1:0] value, input logic [2:0] amount);
     logic [SPAN-1:0] result;
     int              step;

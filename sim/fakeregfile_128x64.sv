@@ -12,7 +12,7 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
-  // both clock pins share one clock in this design, so a write with the read's edge is the same edge
+  // the collision check assumes both clock pins carry the same clock, as every bank does here
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in)
