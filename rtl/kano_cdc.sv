@@ -87,8 +87,11 @@ module kano_cdc (
   end
 
   // request edge
+  // the ingress is stalled from the cycle after the edge, and idle is judged a cycle later from its register,
+  // so a record issued just before the stall shows as busy and the idle cone stays off the enables
   logic start;
   logic started;
+  logic checked;
   logic staging_counter;
   logic table_start;
   logic counter_capture;
@@ -97,15 +100,16 @@ module kano_cdc (
   logic respond;
 
   assign start = request_synced & !request_previous;
-  assign table_start = started & !staging_counter & main_ready & main_idle;
-  assign counter_capture = started & staging_counter & main_ready;
-  assign refuse = started & !table_start & !counter_capture;
+  assign table_start = checked & !staging_counter & ready_register & idle_register;
+  assign counter_capture = checked & staging_counter & ready_register;
+  assign refuse = checked & !table_start & !counter_capture;
   assign respond = refuse | counter_capture | (access_enable & access_write) | read_capture;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_previous <= 1'b0;
       started <= 1'b0;
+      checked <= 1'b0;
       access_enable <= 1'b0;
       read_capture <= 1'b0;
       tags_clear <= 1'b0;
@@ -114,10 +118,11 @@ module kano_cdc (
     end else begin
       request_previous <= request_synced;
       started <= start;
+      checked <= started;
       access_enable <= table_start;
       read_capture <= access_enable & !access_write;
       tags_clear <= table_start & access_write;
-      issue_stall <= table_start | access_enable;
+      issue_stall <= start | started | table_start | access_enable;
       acknowledge <= request_synced & (acknowledge | respond);
     end
   end
