@@ -12,7 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# shift mode: scan enable is held, so every clock gate is open and every flop shifts
+# scan enable is held in this mode, so every clock gate is open and every flop shifts
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -67,8 +67,8 @@ set_input_delay {*}$pclk_arrival -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$pclk_arrival -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[8]}]
 
-# clk and pclk are asynchronous: every crossing goes through a synchronizer or a
-# handshake with held data, so it needs a bound on its delay but no hold check
+# clk and pclk are asynchronous, and every crossing goes through a synchronizer or
+# a handshake with held data, so it needs a bound on its delay but no hold check
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

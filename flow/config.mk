@@ -27,8 +27,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# LVT comes first, so flops, clock gates and clock buffers are LVT; SLVT stays
-# near a sixth of the cells because ABC sees the LVT and RVT cells first.
+# LVT comes first, so flops, clock gates and clock buffers are LVT; synthesis maps
+# to LVT alone (flow.mk), so RVT and SLVT enter only through timing repair
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -43,12 +43,9 @@ export DIE_AREA = 0 0 211.464 0 211.464 65.07 141.696 65.07 141.696 106.92 0 106
 export CORE_AREA = 1.08 1.08 210.384 1.08 210.384 63.99 140.616 63.99 140.616 105.84 1.08 105.84
 export NOTCH_AREA = 141.696 65.07 211.464 106.92
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export REMOVE_ABC_BUFFERS = 0
-export SETUP_SLACK_MARGIN = 0
 
 # macro placement
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
@@ -58,13 +55,14 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/seed.tcl
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SKIP_REPORT_METRICS = 0
+
+# reports
+# the project's own timing report replaces the stock metrics at each stage
+export SKIP_REPORT_METRICS = 1

@@ -21,13 +21,11 @@ source [file join [file dirname [info script]] pins.tcl]
 
 # scan flops
 # every flop takes its scan twin of the same drive and threshold; SDFH and SDFL
-# have only QN, so a Q flop gets an inverter behind it
+# have only QN, so a Q flop gets an inverter behind it. SE joins scan_en for good.
+# Until the chains are stitched each SI takes its own flop's QN, which is local
+# and loads the pin much as a chain will, and is inert while scan_en is low.
 set db [ord::get_db]
-set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie [odb::dbInst_create $block $tie_master scan_tie]
-set tie_net [odb::dbNet_create $block scan_tie_low]
-[$tie findITerm [lindex $::env(TIELO_CELL_AND_PORT) 1]] connect $tie_net
-
+set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -51,20 +49,17 @@ foreach inst [$block getInsts] {
     set scan [odb::dbInst_create $block $scan_master $inst_name]
     [$scan findITerm D] connect $d
     [$scan findITerm CLK] connect $clock
-    [$scan findITerm SI] connect $tie_net
-    [$scan findITerm SE] connect $tie_net
+    [$scan findITerm SE] connect $scan_enable
     if {$inverted eq "N"} {
-        [$scan findITerm QN] connect $q
+        set qn $q
     } else {
         set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] ${inst_name}_q]
         set qn [odb::dbNet_create $block ${inst_name}_qn]
-        [$scan findITerm QN] connect $qn
         [$inverter findITerm A] connect $qn
         [$inverter findITerm Y] connect $q
     }
+    [$scan findITerm QN] connect $qn
+    [$scan findITerm SI] connect $qn
     incr swapped
 }
-utl::info FLW 902 "Replaced $swapped flops by scan flops; SI and SE held low until the chains are stitched."
-
-# the tie net stands in for the chains, so the resizer leaves it alone
-set_dont_touch [get_nets scan_tie_low]
+utl::info FLW 902 "Replaced $swapped flops by scan flops; SE is on scan_en, and SI on the flop's own QN until the chains are stitched."

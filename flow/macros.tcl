@@ -54,10 +54,6 @@ proc macros_of {master_name} {
     lsort -dictionary $found
 }
 
-proc pin_channel {x1 y1 x2 y2} {
-    create_blockage -region [list $x1 $y1 $x2 $y2]
-}
-
 # kernel table
 # mirrored so that its pins, on the left edge of the master, face the kernel
 # fetch logic to the east; the strip west of it holds ingress and walker
@@ -71,7 +67,7 @@ lassign [legal_origin $table_master $table_x $table_y] table_x table_y
 foreach name $table {
     place_macro -macro_name $name -location [list $table_x $table_y] -orientation MY -exact
     set table_east [expr {$table_x + $table_width}]
-    pin_channel [expr {$table_east + $halo + $endcap}] $table_y [expr {$table_east + $halo + $channel}] [expr {$table_y + $table_height}]
+    create_blockage -region [list [expr {$table_east + $halo + $endcap}] $table_y [expr {$table_east + $halo + $channel}] [expr {$table_y + $table_height}]]
 }
 
 # grid banks
@@ -82,6 +78,9 @@ set banks [macros_of fakeregfile_128x64]
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+
+# 8.9 um between two banks holds the halo, the pin channel and a 5 um strip of
+# the accumulator, which runs on below its bank
 set bank_pitch 17.28
 
 set west_x [expr {$corner_x - $halo - $bank_width - 3 * $bank_pitch}]
@@ -95,7 +94,7 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
         lassign [legal_origin $bank_master [expr {$south_x + ($index - 4) * $bank_pitch}] $south_y] x y
     }
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    pin_channel [expr {$x - $halo - $channel}] $y [expr {$x - $halo - $endcap}] [expr {$y + $bank_height}]
+    create_blockage -region [list [expr {$x - $halo - $channel}] $y [expr {$x - $halo - $endcap}] [expr {$y + $bank_height}]]
 }
 
 # legal macros

@@ -22,9 +22,11 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# OpenROAD's global placer diverges on regions this small (its density counts
-# every fixed cell of the die against each region), so the guides are written
-# out and seed the placement instead of fencing it
+# the guides are written out and the placed design is measured against them
+# (3_placed_guides.rpt). They fence nothing: as dbRegions the global placer
+# diverges (it counts every fixed cell of the die against each region), and
+# placement started from cells spread over their guides lost 31 ps of slack
+# and gained 4% of wire length against the free timing-driven placement.
 set guides [open $::env(RESULTS_DIR)/2_2_guides.txt w]
 
 proc guide {name instance boxes} {

@@ -2,9 +2,13 @@ include = "signoff/kano_grd.limits.toml"
 design = "design.json"
 patience = 4
 
-[files]
-synth = "build/flow/results/asap7/kano_grd/base/1_synth.v"
+[vars]
 odb = "build/flow/results/asap7/kano_grd/base/6_final.odb"
+workload = "test=workload"
+
+[files]
+synth = "build/flow/results/asap7/kano_grd/base/1_2_yosys.v"
+odb = "$odb"
 gds = "build/flow/results/asap7/kano_grd/base/6_final.gds"
 
 [[mode]]
@@ -22,6 +26,35 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+# power from the full-load run; quarter and idle take -D workload=test=quarter or test=idle
+[power]
+workload = "$workload"
+
+# clk and pclk crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.hold", "apb.request"]
+to = ["cdc.hold_sync.first_stage", "cdc.request_sync.first_stage"]
+reason = "hold and request are levels from pclk flops, taken by two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cdc.acknowledge", "cdc.idle_register", "cdc.ready_register"]
+to = ["cdc.acknowledge_sync.first_stage", "cdc.status_sync.first_stage"]
+reason = "acknowledge, idle and ready are levels from clk flops, taken by two-flop synchronizers on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_counter", "apb.request_write", "apb.request_address", "apb.request_data"]
+to = ["cdc.staging_counter", "cdc.access_write", "cdc.access_address", "cdc.access_write_data"]
+reason = "the request payload is held while the request is up, and the staging gate opens once, on the synchronized rising edge of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cdc.response_error", "cdc.response_data"]
+to = ["apb.error_captured", "apb.apb_prdata", "apb.kernel_data"]
+reason = "the response is held while the acknowledge is up, and pclk takes it only after the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
