@@ -5,8 +5,8 @@ The plan was reviewed before design work began, from the requirements and the
 plan alone. Concrete cases were worked through it cycle by cycle and its
 budgets were recomputed, and only faults that could be shown with a failing
 case were kept. Each row gives that case, its severity, the fix now in the
-specification and the test or run that covers it. None of these runs has been
-made yet.
+specification and the test or run that covers it. The last column gives each result
+with the commit or run that made it.
 
 .. list-table:: First review
    :header-rows: 1
@@ -30,7 +30,7 @@ made yet.
        word addresses and takes the newest match. The bank model returns an
        unknown value for a read and a write of one word on one edge.
      - ``test=forward``, ``tests/lanes4``, ``tests/accum``
-     - not yet run
+     - Passes at d05d2c6 (accumulator test: distances 1, 2, 3 forwarded and 4 read from the bank)
    * - R2
      - With the accumulators in lane order, x0 = 0 and then x0 = 2 on the same
        row put cell x = 5 in lane 5 and one cycle later in lane 3. The
@@ -43,14 +43,14 @@ made yet.
        serves the flush.
      - ``test=forward``, slow-corner setup of the accumulate loop, placed
        congestion map
-     - not yet run
+     - ``test=forward`` passes. Placed loop slack +119.5 ps (run 6). Congestion map not yet made
    * - R3
      - At four lanes with x0 = 5, the second half-row (x = 9 to 12, banks 1
        to 4) was rotated by 5 into banks 5, 6, 7 and 0.
      - medium
      - Half-row h is rotated by (x0 + 4h) mod 8.
      - ``tests/lanes4``
-     - not yet run
+     - Passes at d05d2c6, all twelve runs
    * - R4
      - The 15-cycle bound held for channel 0 only. Channel 3 of a record
        writes its first cell 35 cycles after the handshake.
@@ -59,7 +59,7 @@ made yet.
        block, from the visibility beat's handshake. Later channels wait for
        the row stage, which is contention.
      - ``tests/latency``
-     - not yet run
+     - 11 cycles at both lane counts (d05d2c6)
    * - R5
      - A header followed by a flush command. The parser counted an error and
        discarded beats up to the next ``tlast``, which was the flush command
@@ -69,7 +69,7 @@ made yet.
        always runs and drops a pending header, and nothing is discarded up to
        a ``tlast``.
      - ``test=framing``
-     - not yet run
+     - Passes at d05d2c6
    * - R6
      - During an APB read of a kernel word, the main domain raises the
        acknowledge and ``rst_n`` then clears the holding register before the
@@ -79,7 +79,7 @@ made yet.
        receiving side acts once, on the synchronized rising edge of the
        request.
      - ``test=main_reset``, ``test=apb_reset``
-     - not yet run
+     - Both pass at d05d2c6
    * - R7
      - ``rst_n`` is held low for four cycles while the counters' clock gate is
        disabled. The counter flops see no edge and still read 1,000 after the
@@ -87,7 +87,7 @@ made yet.
      - high
      - Every clock gate's enable includes its own domain's reset.
      - ``test=main_reset``, ``tests/fourstate``
-     - not yet run
+     - Both pass at d05d2c6
    * - R8
      - The ``pclk`` copy of the main domain's ready bit was reset to 0 by
        ``apb_presetn``. An access in the first ``pclk`` cycles after
@@ -96,7 +96,7 @@ made yet.
      - medium
      - The ``pclk`` synchronizers of main-domain status have no reset.
      - ``test=apb_reset``
-     - not yet run
+     - Passes at d05d2c6
    * - R9
      - With 2.5 ns outside on each side of a 5 ns ``pclk`` and 150 ps of
        uncertainty, any combinational path from an APB input to
@@ -105,7 +105,7 @@ made yet.
      - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops, and
        every access has at least one wait state.
      - Functional-mode port timing at the slow corner
-     - not yet run
+     - Placed, ideal clocks: ``pclk`` paths +1.6 ns (run 6). Sign-off timing not yet run
    * - R10
      - The middle third holds four banks with their channels (about
        2,000 um2) and the lanes (about 3,600 um2 before repair) in about
@@ -114,7 +114,7 @@ made yet.
      - Region sizes come from a per-unit area table made at trial synthesis,
        and the lanes start just east of the kernel table.
      - Placed utilization of each region, in the floorplan run record
-     - not yet run
+     - Guides measured, not enforced: 52 to 63% fill in the middle third (run 5)
    * - R11
      - Each macro input needs about 63 ps of hold at the fast corner. About
        750 live inputs at five buffers each need about 3,700 hold buffers,
@@ -124,7 +124,7 @@ made yet.
        drive them, and hold buffers are budgeted at about 10% of cells.
      - Hold buffer count and fast-corner hold after clock tree synthesis, in
        the run record
-     - not yet run
+     - Not yet run: needs the clock tree
    * - R12
      - A group of four banks draws about 14 mW over about 2,000 um2, several
        times the mean power density of the block, so the drop near the notch
@@ -133,7 +133,7 @@ made yet.
      - M8 and M9 are widened over both bank groups, and the drop is computed
        with trial-synthesis power before the outline is fixed.
      - Sign-off IR check and the grid's drop map
-     - not yet run
+     - Not yet run: needs routing
 
 The review also worked through the following and found them sound: the
 walker's 26-bit sums at both extremes, floor and phase for negative
@@ -163,7 +163,7 @@ A later review of the plan, made the same way, found three further faults.
      - A pending header alone counts as idle, and it is kept through the
        table load.
      - ``test=hold``
-     - not yet run
+     - Passes at d05d2c6
    * - S2
      - After a short ``apb_presetn``, the acknowledge of an access abandoned
        by the reset is still high when a new access raises its request, and
@@ -174,7 +174,7 @@ A later review of the plan, made the same way, found three further faults.
        is low.
      - ``test=apb_reset``, with one-cycle resets across the phases of ``clk``
        and ``pclk``
-     - not yet run
+     - Passes at d05d2c6
    * - S3
      - ``s_axis_tready`` came from a flop reset by the registered reset, so it
        stayed high for the first cycle of ``rst_n`` and a beat could enter
@@ -185,4 +185,4 @@ A later review of the plan, made the same way, found three further faults.
        behind them resets from a copy one cycle later. The ports are specified
        as closed from the first edge that samples ``rst_n`` low.
      - ``test=main_reset``
-     - not yet run
+     - Passes at d05d2c6. Placed slack of ``s_axis_tready`` +102.2 ps (run 6)

@@ -611,70 +611,97 @@ Trial synthesis
 The figures below come from the first synthesis at full size. They set the
 region sizes and the outline, which is then fixed at RTL freeze.
 
-.. list-table:: Units after trial synthesis
+.. list-table:: Units after synthesis (LANES = 8, LVT, before scan replacement)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 32 14 18 18 18
 
    * - Unit
+     - Instances
      - Cells
      - Area (um2)
      - Flops
-     - Gated flops
    * - ``kano_ingress``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 1
+     - 723
+     - 130.4
+     - 317
    * - ``kano_walker``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-   * - ``kano_kfetch`` and ``kano_ktable``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 1
+     - 1,703
+     - 189.1
+     - 153
+   * - ``kano_kfetch``
+     - 1
+     - 1,292
+     - 206.3
+     - 476
+   * - ``kano_ktable`` (wrapper)
+     - 1
+     - 117
+     - 9.0
+     - 0
    * - ``kano_row``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-   * - ``kano_lane``, all lanes
-     - to be measured
-     - to be measured (first estimate 3,600)
-     - to be measured
-     - to be measured
-   * - ``kano_rotator``, both
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-   * - ``kano_accum``, all eight
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 1
+     - 2,864
+     - 359.9
+     - 280
+   * - ``kano_lane``
+     - 8
+     - 20,656
+     - 2,561.7
+     - 1,632
+   * - ``kano_rotator``
+     - 2
+     - 3,933
+     - 388.6
+     - 28
+   * - ``kano_accum``
+     - 8
+     - 9,523
+     - 1,559.0
+     - 2,928
+   * - ``kano_bank`` (wrappers)
+     - 8
+     - 832
+     - 77.4
+     - 0
    * - ``kano_flush``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 1
+     - 1,796
+     - 268.1
+     - 572
    * - ``kano_counters``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-   * - ``kano_apb`` and ``kano_cdc``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 1
+     - 1,523
+     - 191.3
+     - 224
+   * - ``kano_apb``
+     - 1
+     - 1,556
+     - 197.4
+     - 254
+   * - ``kano_cdc``
+     - 1
+     - 757
+     - 103.7
+     - 223
+   * - ``kano_grd`` (pin flops)
+     - 1
+     - 20
+     - 1.7
+     - 2
    * - Total
-     - to be measured (planned 50,000 placed)
-     - to be measured (first estimate 6,600)
-     - to be measured
-     - to be measured
+     -
+     - 47,295
+     - 6,243.7
+     - 7,089
+
+The table is from the synthesis of run 6 (``runs/06-registered-idle.rst``).
+There are 105 clock gates, and 98.9% of the flops sit behind one of them.
+Scan replacement adds 517 um2. After placement the block has 42,263 logic
+cells (6,383 um2), 3,801 taps and endcaps and the nine macros, so with the
+clock tree and hold buffers still to come the placed count lands near the
+planned 50,000.
 
 .. list-table:: Sizing decisions
    :header-rows: 1
@@ -685,19 +712,19 @@ region sizes and the outline, which is then fixed at RTL freeze.
      - Chosen
    * - ``LANES``
      - 8
-     - to be measured
+     - 8
    * - Core area (um2)
      - 19,000
-     - to be measured
+     - 19,006.9 (21,926.7 less the notch's 2,919.8)
    * - Outline width x height (um)
      - 210 x 105
-     - to be measured
+     - die 211.464 x 106.92, core 209.304 x 104.76
    * - Notch width x height (um)
      - 70 x 42
-     - to be measured
+     - 69.768 x 41.85 (die)
    * - Utilization over the notched core
      - 54%
-     - to be measured
+     - 53.8% at floorplan
    * - Scan chain length, ``clk`` chains and ``pclk`` chain (flops)
      -
      - to be measured

@@ -18,17 +18,67 @@ The specification is in `doc/specification.rst`, the ports and registers in
 Status
 ------
 
-@STATUS@
+The RTL, its reference model and its testbench are complete at full size
+(`LANES` = 8), and the block is placed on its notched floorplan with positive
+setup slack at the slow corner. Scan chains, the clock tree, routing, GDS and a
+whole sign-off run are not done yet, so the block is **not signed off**.
+
+Figures below come from commit cbaf0e6 (run 6 in `runs/`) unless a row says
+otherwise. Timing at placement uses ideal clocks and placement parasitics.
 
 Targets and results
 -------------------
 
-@TARGETS@
+| target | specification | measured | from |
+| --- | --- | --- | --- |
+| testbench, 12 runs | BENCH PASS | 12 of 12 pass | `signoff --only lock,design,bench`, cbaf0e6 |
+| throughput at 8 lanes | 8 cycles per channel | 8.000 (`bench_channel_cycles` 8) | `test=workload`, cbaf0e6 |
+| throughput at 4 lanes | 16 cycles per channel | 16.000 | `tests/lanes4`, cbaf0e6 |
+| first cell write of a record into an idle block | at most 15 cycles | 11 at 8 and at 4 lanes | `tests/latency`, cbaf0e6 |
+| RTL coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, cbaf0e6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | `signoff --only mutants`, cbaf0e6 |
+| placed cells | about 50,000 (estimate) | 47,295 synthesized; 42,263 logic cells and 3,801 taps placed, before clock tree and hold repair | run 6 |
+| setup slack, SS 0.63 V 100 C, 5% OCV | at placement no worse than -45 ps; 0 at sign-off | +83.3 ps, TNS 0 (placed, ideal clocks) | run 6 |
+| hold slack at FF | 0 | not yet run | |
+| SLVT cells | at most 25% | 0.0% (0 of 42,263) | `scripts/slvt_share.py`, run 6 |
+| flops behind clock gates | at least 85% | 98.9% (7,012 of 7,089) | `scripts/gated_share.py`, run 6 |
+| utilization over the notched core | 54% at start | 53.8% at floorplan | `scripts/check_floorplan.py`, run 6 |
+| outline | about twice as wide as tall, notch a third by two fifths | die 211.464 x 106.92 um, notch 69.768 x 41.85 um, core less notch 19,006.9 um2 | run 6 |
+| static IR drop | 3% per rail | not yet run | |
+| idle standard-cell power | at most 15% of full load | not yet run | |
+| quarter-load standard-cell power | at most 40% of full load | not yet run | |
 
 Open items
 ----------
 
-@OPEN@
+- Scan chains are not stitched (every flop is already a scan flop, with SE on
+  `scan_en` and SI on its own QN); the clock tree, hold repair, routing, fill,
+  GDS and a whole `signoff run` in both modes and at every corner have not been
+  run. The routed-stage checks (slack, clocks, electrical, parasitics, power, IR
+  drop, DRC, LVS, equivalence, gate simulation) are therefore open.
+- Power at TT on the routed netlist, the idle and quarter-load ratios, the
+  clock report (skew, insertion delay, hold buffers) and the scan shift
+  simulation have their scripts (`scripts/power_ratios.py`,
+  `scripts/clock_report.tcl`, `scripts/scan_shift.py`) but no routed design to
+  run on.
+- The unit region guides (review finding R10) are computed from the per-unit
+  area table and measured after placement, but not enforced: OpenROAD's global
+  placer diverged with them as regions, and a start seeded from them cost 31 ps
+  (`runs/05-seeded-placement.rst`).
+- Four mutants survive (`signoff --only mutants`): two clock-gate enables
+  (`kano_counters`, `kano_lane`) and two bank read enables (`kano_accum`). Each
+  changes only when a register group is clocked or a bank is read, never a
+  value at the ports, so no port-level test can catch them. The sign-off
+  command could not prove them equivalent at this size.
+- The bench's vectors are fixed per run (`+seed` only changes the
+  `m_axis_tready` pattern), counter values during traffic are checked only
+  for a clean response, and the 32-bit counter wrap is not reached. The
+  post-reset guard of the APB handshake relies on `clk` being much faster than
+  `pclk`, as it is here (5.5 to 1).
+- The locked size limit sets `cells` to 100,000, which its own comment gives as
+  twice the planned 50,000 placed cells, so the size check allows up to
+  150,000 synthesized cells against the specification's 50,000 estimate. The
+  project is held to the specification's figure in the table above.
 
 Building and testing
 --------------------
