@@ -1,9 +1,11 @@
 include flow/flow.mk
 
 PYTHON ?= /usr/bin/python3
+# KLayout's Python module is in the EDA tools' own interpreter
+PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests function early
+.PHONY: ci model-test cases-check own-tests function early signoff
 
 # the checks run on every landing
 ci: model-test cases-check own-tests function check-floorplan early
@@ -28,3 +30,31 @@ function:
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
+
+# a clean rebuild to GDS, then sign-off and the project's own measurements;
+# it takes hours and runs outside CI, and every check runs even after a miss
+SIGNOFF_OUT = build/signoff/full
+signoff:
+	$(MAKE) flow-clean
+	$(MAKE) finish
+	failed=""; \
+	signoff run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out build/scan_shift || failed="$$failed scan_shift"; \
+	for corner in slow typical fast; do \
+	    CLOCK_REPORT_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CLOCK_REPORT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl || failed="$$failed clock_report_$$corner"; \
+	done; \
+	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/gated_share.py $(FLOW_RESULTS)/6_final.odb || failed="$$failed gated_share"; \
+	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/slvt_share.py $(FLOW_RESULTS)/6_final.odb || failed="$$failed slvt_share"; \
+	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.py \
+	    $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb flow/config.mk || failed="$$failed check_floorplan"; \
+	for load in full quarter idle; do \
+	    workload=test=workload; [ $$load = full ] || workload=test=$$load; \
+	    signoff run $(CONFIG) --only power -D workload=$$workload -j $(NUM_CORES) --out build/signoff/power_$$load \
+	    || failed="$$failed power_$$load"; \
+	done; \
+	$(PYTHON) scripts/power_ratios.py build/signoff/power_full/report.json \
+	    build/signoff/power_quarter/report.json build/signoff/power_idle/report.json || failed="$$failed power_ratios"; \
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.odb runs/routed.png; \
+	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi

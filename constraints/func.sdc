@@ -70,13 +70,9 @@ set_output_delay {*}$pclk_arrival -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[8]}]
 
 # the tester drives and strobes the clk chains only in shift mode, at 10 ns, so their
-# 2.5 ns budget has no setup check against the 909 ps clock here; hold stays checked.
-# Before the chains are stitched scan_in drives nothing and scan_out is tied low, so
-# these exceptions are made only once chain 0 has a load.
-if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]} {
-    set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-    set_false_path -setup -to $clk_scan_outputs
-}
+# 2.5 ns budget has no setup check against the 909 ps clock here; hold stays checked
+set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_false_path -setup -to $clk_scan_outputs
 
 # clk and pclk are asynchronous, and every crossing goes through a synchronizer or
 # a handshake with held data, so it needs a bound on its delay but no hold check

@@ -59,9 +59,25 @@ export PLACE_DENSITY = 0.62
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
 
+# clock tree
+# the stock repair after the tree reads the placement SDC, whose port budgets count
+# from ideal clocks; cts_after.tcl reads the SDC again with the tree built and repairs
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
+export KANO_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_after.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_before.tcl
 
 # reports
 # the project's own timing report replaces the stock metrics at each stage

@@ -1,3 +1,6 @@
+# scan chains by location
+source [file join [file dirname [info script]] scan_chains.tcl]
+
 # the resizer's buffers join the supplies by the grid's rules
 global_connect
 source [file join [file dirname [info script]] check_supply.tcl]

@@ -135,7 +135,8 @@ foreach master $macro_masters {
     }
 }
 
-# repair_timing -hold names its buffers hold1, hold2 and on
+# repair_timing -hold names its buffers hold1, hold2 and on, inside the
+# hierarchy of the pin it mends
 set hold_buffers 0
 set cells 0
 foreach inst [$block getInsts] {
@@ -143,7 +144,7 @@ foreach inst [$block getInsts] {
     if {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
         incr cells
     }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
         incr hold_buffers
     }
 }

@@ -2,9 +2,10 @@
 """Layout picture of a placed or routed database, drawn by KLayout from OpenROAD's DEF.
 
     $PYTHON_EXE scripts/layout_picture.py DATABASE.odb PICTURE.png [--width 1000]
-        [--congestion CONGESTION.rpt]
+        [--guides route.guide]
 
-With --congestion, the global router's report (markers of overflowed gcells) is drawn over the layout.
+With --guides, the share of routing tracks that the global router's guides take is
+drawn over the layout per gcell: yellow from 50%, orange from 70%, red from 90%.
 """
 
 import argparse
@@ -91,33 +92,56 @@ def read_layout(def_file):
     return layout
 
 
-def congestion_markers(layout, report):
-    """Overflow boxes from the global router's congestion report, as a layer of their own."""
-    layer = layout.layer(db.LayerInfo("CONGESTION"))
-    top = layout.top_cell()
-    scale = layout.dbu
-    count = 0
-    with open(report) as handle:
+# routing layers: direction and track pitch in um
+TRACKS = {"M2": ("H", 0.039), "M3": ("V", 0.036), "M4": ("H", 0.048), "M5": ("V", 0.048),
+          "M6": ("H", 0.064), "M7": ("V", 0.064)}
+USE_BANDS = [(0.5, "USE50"), (0.7, "USE70"), (0.9, "USE90")]
+
+
+def guide_usage(layout, guide_file, def_units):
+    """Share of the tracks that the global router's guides take in each gcell.
+
+    Each net's guide counts once in every gcell and layer it covers; the share is
+    the demand of the horizontal (or vertical) layers over their track count,
+    whichever direction is fuller."""
+    boxes = []
+    with open(guide_file) as handle:
         for line in handle:
-            # the router's report lists each overflowed gcell's box in microns
-            if "bbox" not in line.lower():
-                continue
-            numbers = [float(word) for word in line.replace("(", " ").replace(")", " ")
-                       .replace(",", " ").replace("=", " ").split() if _is_number(word)]
-            if len(numbers) < 4:
-                continue
-            x1, y1, x2, y2 = numbers[-4:]
-            top.shapes(layer).insert(db.DBox(x1, y1, x2, y2).to_itype(scale))
-            count += 1
-    return count
-
-
-def _is_number(word):
-    try:
-        float(word)
-    except ValueError:
-        return False
-    return True
+            words = line.split()
+            if len(words) == 5 and words[4] in TRACKS:
+                boxes.append((int(words[0]), int(words[1]), int(words[2]), int(words[3]), words[4]))
+    if not boxes:
+        sys.exit(f"layout_picture: no guides in {guide_file}")
+    gcell = min(min(x2 - x1, y2 - y1) for x1, y1, x2, y2, _ in boxes)
+    scale = 1.0 / gcell
+    demand = {}
+    for x1, y1, x2, y2, layer in boxes:
+        direction = TRACKS[layer][0]
+        for i in range(round(x1 * scale), round(x2 * scale)):
+            for j in range(round(y1 * scale), round(y2 * scale)):
+                key = (i, j, direction)
+                demand[key] = demand.get(key, 0) + 1
+    gcell_um = gcell / def_units
+    capacity = {
+        direction: sum(gcell_um / pitch for d, pitch in TRACKS.values() if d == direction)
+        for direction in ("H", "V")
+    }
+    usage = {}
+    for (i, j, direction), count in demand.items():
+        share = count / capacity[direction]
+        usage[(i, j)] = max(usage.get((i, j), 0.0), share)
+    top = layout.top_cell()
+    counts = {}
+    for (i, j), share in usage.items():
+        band = None
+        for low, name in USE_BANDS:
+            if share >= low:
+                band = name
+        if band:
+            layer = layout.layer(db.LayerInfo(band))
+            top.shapes(layer).insert(db.DBox(i * gcell_um, j * gcell_um, (i + 1) * gcell_um, (j + 1) * gcell_um))
+            counts[band] = counts.get(band, 0) + 1
+    return len(usage), max(usage.values()), counts
 
 
 def layer_style(info):
@@ -129,8 +153,12 @@ def layer_style(info):
         return dict(frame=0x000000, fill=0x404060, dither=0, width=1)
     if name == "OUTLINE":
         return dict(frame=0x60a060, fill=0x90c890, dither=0, width=0)
-    if name == "CONGESTION":
-        return dict(frame=0xff0000, fill=0xff0000, dither=0, width=1)
+    if name == "USE50":
+        return dict(frame=0xf0e040, fill=0xf0e040, dither=0, width=0)
+    if name == "USE70":
+        return dict(frame=0xff9000, fill=0xff9000, dither=0, width=0)
+    if name == "USE90":
+        return dict(frame=0xff0000, fill=0xff0000, dither=0, width=0)
     if name == "PLACEMENT_BLK":
         return dict(frame=0x808080, fill=0x808080, dither=5, width=1)
     if "OBS" in name or "PIN" in name:
@@ -184,7 +212,7 @@ def _draw_order(info):
         return 2
     if name == "MACRO":
         return 3
-    if name == "CONGESTION":
+    if name.startswith("USE"):
         return 100
     if base.startswith("M") and base[1:].isdigit():
         return 10 + int(base[1:])
@@ -196,16 +224,19 @@ def main():
     parser.add_argument("database")
     parser.add_argument("picture")
     parser.add_argument("--width", type=int, default=1000)
-    parser.add_argument("--congestion")
+    parser.add_argument("--guides", help="route.guide of the global router, drawn as track use per gcell")
     arguments = parser.parse_args()
     if not os.path.exists(arguments.database):
         sys.exit(f"layout_picture: no database {arguments.database}")
     with tempfile.TemporaryDirectory(prefix="layout_picture_") as folder:
         def_file = write_def(arguments.database, folder)
         layout = read_layout(def_file)
-    if arguments.congestion:
-        count = congestion_markers(layout, arguments.congestion)
-        print(f"layout_picture: {count} congestion markers from {arguments.congestion}")
+        with open(def_file) as handle:
+            def_units = next(int(line.split()[3]) for line in handle if line.startswith("UNITS DISTANCE MICRONS"))
+    if arguments.guides:
+        gcells, worst, counts = guide_usage(layout, arguments.guides, def_units)
+        bands = ", ".join(f"{counts.get(name, 0)} at {round(100 * low)}% or more" for low, name in USE_BANDS)
+        print(f"layout_picture: {gcells} gcells with guides, fullest {100 * worst:.0f}% of its tracks; {bands}")
     draw(layout, arguments.picture, arguments.width, os.path.basename(arguments.database))
 
 
