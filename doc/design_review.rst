@@ -43,7 +43,7 @@ with the commit or run that made it.
        serves the flush.
      - ``test=forward``, slow-corner setup of the accumulate loop, placed
        congestion map
-     - ``test=forward`` passes. Placed loop slack +119.5 ps (run 6). Congestion map not yet made
+     - ``test=forward`` passes. Placed loop slack +119.5 ps (run 6). Global route without overflow, fullest at the notch pocket (run 9, ``runs/congestion.png``)
    * - R3
      - At four lanes with x0 = 5, the second half-row (x = 9 to 12, banks 1
        to 4) was rotated by 5 into banks 5, 6, 7 and 0.
@@ -124,7 +124,7 @@ with the commit or run that made it.
        drive them, and hold buffers are budgeted at about 10% of cells.
      - Hold buffer count and fast-corner hold after clock tree synthesis, in
        the run record
-     - Not yet run: needs the clock tree
+     - After the tree (run 8): 3,813 hold buffers (8.0% of cells), hold +9.3 ps with a 10 ps margin, macro lead 10 to 46 ps at the fast corner. Routed hold not yet run
    * - R12
      - A group of four banks draws about 14 mW over about 2,000 um2, several
        times the mean power density of the block, so the drop near the notch

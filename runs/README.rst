@@ -6,7 +6,8 @@ Every run that decided something, in order. Figures are at the slow corner (SS
 uncertainty, scan flops and clock gates in, and ideal clocks with placement
 parasitics, as the flow's ``flow/placed_timing.tcl`` reports them. Area is
 standard-cell area after placement, without taps and macros. Hold, overflow and
-DRC counts need the clock tree and routing, which no run below has reached.
+DRC counts need the clock tree and routing. From run 8 on, timing is after the
+clock tree with propagated clocks, at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,33 @@ DRC counts need the clock tree and routing, which no run below has reached.
      - not run
      - 6,383
      - `06-registered-idle.rst <06-registered-idle.rst>`_
+   * - 7
+     - 366f78a
+     - placement, scan stitched
+     - +83.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,383 (logic, before stitching buffers)
+     - `07-scan-chains.rst <07-scan-chains.rst>`_
+   * - 8
+     - 366f78a
+     - clock tree
+     - +8.0
+     - 0
+     - +9.3 (3,813 buffers)
+     - not run
+     - not run
+     - 47,778 logic cells, area not measured
+     - `08-clock-tree.rst <08-clock-tree.rst>`_
+   * - 9
+     - 366f78a
+     - global route
+     - not printed
+     - not printed
+     - 252 buffers added
+     - 0
+     - 11,868 after the first detailed pass
+     - 10,848 incl. taps (design area)
+     - `09-global-route.rst <09-global-route.rst>`_

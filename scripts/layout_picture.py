@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Layout picture of a placed or routed database, drawn by KLayout from OpenROAD's DEF.
-
-    $PYTHON_EXE scripts/layout_picture.py DATABASE.odb PICTURE.png [--width 1000]
-        [--guides route.guide]
-
-With --guides, the share of routing tracks that the global router's guides take is
-drawn over the layout per gcell: yellow from 50%, orange from 70%, red from 90%.
-"""
-
 import argparse
 import os
 import subprocess

@@ -19,12 +19,15 @@ Status
 ------
 
 The RTL, its reference model and its testbench are complete at full size
-(`LANES` = 8), and the block is placed on its notched floorplan with positive
-setup slack at the slow corner. Scan chains, the clock tree, routing, GDS and a
-whole sign-off run are not done yet, so the block is **not signed off**.
+(`LANES` = 8). The block is placed on its notched floorplan with positive setup
+slack at the slow corner, its nine scan chains are stitched, its clock tree is
+built and it is globally routed with no overflow. Detailed routing, fill, GDS
+and a whole sign-off run are not done yet, so the block is **not signed off**.
 
-Figures below come from commit cbaf0e6 (run 6 in `runs/`) unless a row says
-otherwise. Timing at placement uses ideal clocks and placement parasitics.
+Figures below come from commit cbaf0e6 (run 6 in `runs/`) unless a row names a
+later run (runs 7 to 9 are at commit 366f78a). Timing at placement uses ideal
+clocks and placement parasitics; after the clock tree it uses propagated clocks
+and placement parasitics.
 
 Targets and results
 -------------------
@@ -39,7 +42,11 @@ Targets and results
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | `signoff --only mutants`, cbaf0e6 |
 | placed cells | about 50,000 (estimate) | 47,295 synthesized; 42,263 logic cells and 3,801 taps placed, before clock tree and hold repair | run 6 |
 | setup slack, SS 0.63 V 100 C, 5% OCV | at placement no worse than -45 ps; 0 at sign-off | +83.3 ps, TNS 0 (placed, ideal clocks) | run 6 |
-| hold slack at FF | 0 | not yet run | |
+| setup and hold after the clock tree, slow and fast corners | 0 | setup +8.0 ps, hold +9.3 ps with a 10 ps margin, 3,813 hold buffers (8.0% of cells) | run 8 |
+| clock tree, slow corner | macro clock pins about 60 ps ahead of their flops | insertion 321 ps mean, skew 95.9 ps, macro lead 31 to 72 ps (10 to 46 ps at fast) | run 8 |
+| scan | nine chains, none crossing a clock | 8 x 853 or 854 flops on `clk`, 261 on `pclk`; shift simulation passes all nine | run 7 |
+| global route overflow | 0 | 0 (348,128 um of wire) | run 9 |
+| hold slack at FF, routed | 0 | not yet run | |
 | SLVT cells | at most 25% | 0.0% (0 of 42,263) | `scripts/slvt_share.py`, run 6 |
 | flops behind clock gates | at least 85% | 98.9% (7,012 of 7,089) | `scripts/gated_share.py`, run 6 |
 | utilization over the notched core | 54% at start | 53.8% at floorplan | `scripts/check_floorplan.py`, run 6 |
@@ -51,16 +58,18 @@ Targets and results
 Open items
 ----------
 
-- Scan chains are not stitched (every flop is already a scan flop, with SE on
-  `scan_en` and SI on its own QN); the clock tree, hold repair, routing, fill,
-  GDS and a whole `signoff run` in both modes and at every corner have not been
-  run. The routed-stage checks (slack, clocks, electrical, parasitics, power, IR
-  drop, DRC, LVS, equivalence, gate simulation) are therefore open.
-- Power at TT on the routed netlist, the idle and quarter-load ratios, the
-  clock report (skew, insertion delay, hold buffers) and the scan shift
-  simulation have their scripts (`scripts/power_ratios.py`,
-  `scripts/clock_report.tcl`, `scripts/scan_shift.py`) but no routed design to
-  run on.
+- Detailed routing was started on run 9's database and had come down to 1,073
+  violations after its second pass when the work stopped. Fill, GDS, the
+  routed database and a whole `signoff run` in both modes and at every corner
+  have not been run, so every routed-stage check (slack and clocks on
+  extracted parasitics, electrical, power, IR drop, DRC, LVS, equivalence,
+  gate simulation, crossings and structure on the final netlist) is open.
+  `make signoff` is written and not yet run.
+- Power at TT on the routed netlist and the idle and quarter-load ratios have
+  their script (`scripts/power_ratios.py`) but no routed design to run on.
+- The macro clock lead at the fast corner is 10 to 46 ps, short of the 63 ps of
+  hold that the review found at each macro input (R11) for six of the nine
+  macros; hold repair covers the rest with buffers.
 - The unit region guides (review finding R10) are computed from the per-unit
   area table and measured after placement, but not enforced: OpenROAD's global
   placer diverged with them as regions, and a start seeded from them cost 31 ps
@@ -98,7 +107,7 @@ It runs the reference model's tests, checks that the bench's vectors are what
 the model gives, runs the project's own tests (accumulator forwarding, first-write
 latency, four-state reset, the bench at `LANES` = 4), runs
 `signoff run signoff/kano_grd.toml --only lock,design,bench,coverage,mutants`,
-takes the block through synthesis, floorplan and global placement, holds the
+takes the block through synthesis, floorplan, placement and scan stitching, holds the
 placed block to the floorplan and scan targets (`scripts/check_floorplan.py`),
 and runs `signoff run --early` on the placed database.
 
@@ -110,6 +119,8 @@ Other targets:
 | `make floorplan` | outline, macros, pins, power grid, scan flops |
 | `make place` | global and detailed placement, placed timing |
 | `make check-floorplan` | floorplan and scan targets on the placed block |
+| `make cts`, `make route`, `make finish` | clock tree, routing, fill and GDS |
+| `make signoff` | a clean rebuild to GDS, then `signoff run` and the project's own measurements (hours, outside CI) |
 
 Builds go to `build/`, which is never committed. `NUM_CORES` (default 8) fixes
 the thread count, so that runs repeat exactly.
