@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests function early signoff
+.PHONY: ci model-test cases-check own-tests function early signoff handoff
 
 # the checks run on every landing
 ci: model-test cases-check own-tests function check-floorplan early
@@ -58,3 +58,20 @@ signoff:
 	    build/signoff/power_quarter/report.json build/signoff/power_idle/report.json || failed="$$failed power_ratios"; \
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.odb runs/routed.png; \
 	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
+
+# views for chip integration: GDS, abstract, a timing model per corner (each in a
+# session of its own), netlist, parasitics and the constraints by mode
+HANDOFF = build/handoff
+handoff: finish
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+	    HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/kano_grd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/kano_grd.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/kano_grd.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

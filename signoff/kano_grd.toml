@@ -27,9 +27,13 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# power from the full-load run; quarter and idle take -D workload=test=quarter or test=idle
+# power from the full-load run; quarter and idle take -D workload=test=quarter or test=idle.
+# Each run prints the window it is judged over, which leaves out the kernel table load
+# and the flush.
 [power]
 workload = "$workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 # clk and pclk crossings
 [[crossing]]

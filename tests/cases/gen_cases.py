@@ -47,6 +47,7 @@ NOTE = 0x16
 WATCHDOG = 0x17
 WAIT_OUT_LEFT = 0x18
 REPEAT = 0x19
+WINDOW = 0x1A
 
 # registers
 ID = 0x000
@@ -355,9 +356,11 @@ def idle(folder):
     script.apb_read(ID, ID_VALUE)
     script.apb_read(STATUS, 3)
     script.apb_read(CTRL, 0, 1)
+    script.step(WINDOW)
     script.wait(4000)
     script.apb_read(STATUS, 3)
     script.wait(4000)
+    script.step(WINDOW, flags=1)
     script.apb_read(ID, ID_VALUE)
     script.counters()
     script.end()
