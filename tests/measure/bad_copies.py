@@ -1,0 +1,45 @@
+# Writes two damaged copies of a placed database, for the measurement scripts'
+# failure tests (tests/measure/run.sh):
+#   slvt.odb     every logic cell that has an SLVT twin swapped to it
+#   ungated.odb  every flop's clock pin moved from its clock gate's net to the clock port's net
+# usage: openroad -python -no_init -exit tests/measure/bad_copies.py PLACED.odb OUT_DIR
+import os
+import sys
+
+import odb
+
+placed, out = sys.argv[1:3]
+os.makedirs(out, exist_ok=True)
+
+
+def load():
+    database = odb.dbDatabase.create()
+    odb.read_db(database, placed)
+    return database, database.getChip().getBlock()
+
+
+database, block = load()
+swapped = 0
+for inst in block.getInsts():
+    name = inst.getMaster().getName()
+    if name.endswith("_ASAP7_75t_L") or name.endswith("_ASAP7_75t_R"):
+        twin = database.findMaster(name.rsplit("_", 1)[0] + "_SL")
+        if twin is not None and inst.swapMaster(twin):
+            swapped += 1
+odb.write_db(database, os.path.join(out, "slvt.odb"))
+print(f"bad_copies: {swapped} cells swapped to SLVT in slvt.odb")
+
+database, block = load()
+clock_net = block.findBTerm("clk").getNet()
+moved = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not master.isSequential() or master.getName().startswith("ICG") or master.isBlock():
+        continue
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() == "CLOCK" and iterm.getNet() is not None and iterm.getNet() != clock_net:
+            iterm.disconnect()
+            iterm.connect(clock_net)
+            moved += 1
+odb.write_db(database, os.path.join(out, "ungated.odb"))
+print(f"bad_copies: {moved} flop clock pins moved to the clock port in ungated.odb")
