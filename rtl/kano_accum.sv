@@ -50,11 +50,13 @@ module kano_accum (
   assign entry_valid = issue_valid & lane_valid;
   assign entry_word = {issue_channel, issue_row, lane_high};
 
-  // row pipeline, stage n holding the row issued n cycles earlier
+  // row pipeline, stage n holding the row issued n cycles earlier: stage_valid[n],
+  // stage_word[n-1] and stage_source[n-2]. The word and source arrays start at
+  // index 0, so that every tool names their registers alike.
   logic       clk_pipe;
   logic [8:1] stage_valid;
-  logic [6:0] stage_word [1:7];
-  logic [1:0] stage_source [2:5];
+  logic [6:0] stage_word [0:6];
+  logic [1:0] stage_source [0:3];
   logic [3:0] select;
   logic [1:0] match_source;
 
@@ -72,36 +74,36 @@ module kano_accum (
     end
     else begin
       stage_valid <= {stage_valid[7:1], entry_valid};
-      read_enable <= stage_valid[3] & (stage_source[3] == FROM_BANK);
+      read_enable <= stage_valid[3] & (stage_source[1] == FROM_BANK);
     end
   end
 
   // rows issued one to three cycles earlier are written too late for this row's read, the newest match wins
   always_comb begin
     match_source = FROM_BANK;
-    if (stage_valid[4] && stage_word[4] == stage_word[1])
+    if (stage_valid[4] && stage_word[3] == stage_word[0])
       match_source = FROM_SECOND_HISTORY;
-    if (stage_valid[3] && stage_word[3] == stage_word[1])
+    if (stage_valid[3] && stage_word[2] == stage_word[0])
       match_source = FROM_FIRST_HISTORY;
-    if (stage_valid[2] && stage_word[2] == stage_word[1])
+    if (stage_valid[2] && stage_word[1] == stage_word[0])
       match_source = FROM_SUM;
   end
 
   always_ff @(posedge clk_pipe) begin
-    stage_word[1] <= entry_word;
-    for (int stage = 2; stage <= 7; stage++)
-      stage_word[stage] <= stage_word[stage-1];
-    stage_source[2] <= match_source;
-    for (int stage = 3; stage <= 5; stage++)
-      stage_source[stage] <= stage_source[stage-1];
-    select[0] <= stage_source[5] == FROM_SUM;
-    select[1] <= stage_source[5] == FROM_FIRST_HISTORY;
-    select[2] <= stage_source[5] == FROM_SECOND_HISTORY;
-    select[3] <= stage_source[5] == FROM_BANK;
+    stage_word[0] <= entry_word;
+    for (int index = 1; index <= 6; index++)
+      stage_word[index] <= stage_word[index-1];
+    stage_source[0] <= match_source;
+    for (int index = 1; index <= 3; index++)
+      stage_source[index] <= stage_source[index-1];
+    select[0] <= stage_source[3] == FROM_SUM;
+    select[1] <= stage_source[3] == FROM_FIRST_HISTORY;
+    select[2] <= stage_source[3] == FROM_SECOND_HISTORY;
+    select[3] <= stage_source[3] == FROM_BANK;
   end
 
   // bank read, skipped when the word is forwarded
-  assign read_word = stage_word[4];
+  assign read_word = stage_word[3];
 
   // operands
   logic        clk_product;
@@ -118,7 +120,7 @@ module kano_accum (
 
   kano_clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (reset | (stage_valid[5] & (stage_source[5] == FROM_BANK))),
+    .enable      (reset | (stage_valid[5] & (stage_source[3] == FROM_BANK))),
     .test_enable (scan_en),
     .clk_gated   (clk_bank)
   );
@@ -184,7 +186,7 @@ module kano_accum (
 
   // bank write
   assign write_enable = stage_valid[7];
-  assign write_word = stage_word[7];
+  assign write_word = stage_word[6];
   assign write_data = sum;
 
   assign busy = entry_valid | (|stage_valid[7:1]);
