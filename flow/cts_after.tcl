@@ -4,12 +4,13 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# tree nets that reach a clock port through buffers and inverters alone
-proc ungated_tree_net {net} {
+# tree nets that reach a clock port through buffers and inverters alone: the
+# port's net, or "" for any other net
+proc ungated_tree_source {net} {
     set start $net
     while {1} {
         if {[llength [$net getBTerms]]} {
-            return [expr {$net ne $start}]
+            return [expr {$net ne $start ? [$net getName] : ""}]
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -18,24 +19,25 @@ proc ungated_tree_net {net} {
             }
         }
         if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
-            return 0
+            return ""
         }
         set net [[[$driver getInst] findITerm A] getNet]
         if {$net eq "NULL"} {
-            return 0
+            return ""
         }
     }
 }
 
 set taps {}
 foreach net [$block getNets] {
-    if {[string match clknet_* [$net getName]] && [ungated_tree_net $net]} {
+    set source [expr {[string match clknet_* [$net getName]] ? [ungated_tree_source $net] : ""}]
+    if {$source ne ""} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set inst [$iterm getInst]
                 set box [$inst getBBox]
                 set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-                lappend taps [list $net $arrival [$box xMin] [$box yMin]]
+                lappend taps [list $net $arrival [$box xMin] [$box yMin] $source]
             }
         }
     }
@@ -50,10 +52,15 @@ set lead 70.0
 set distance_cost [expr {0.3 / [$block getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set macro_pins {}
+set macro_sources {}
 set pins [open $::env(RESULTS_DIR)/4_macro_clock_pins.txt]
 while {[gets $pins line] >= 0} {
-    lassign $line inst_name pin_name
+    lassign $line inst_name pin_name source
     dict lappend macro_pins $inst_name $pin_name
+    if {[dict exists $macro_sources $inst_name] && [dict get $macro_sources $inst_name] ne $source} {
+        utl::error FLW 973 "$inst_name has clock pins on $source and [dict get $macro_sources $inst_name]"
+    }
+    dict set macro_sources $inst_name $source
 }
 close $pins
 
@@ -67,14 +74,21 @@ proc driver_mean {inst_name} {
     return [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
 }
 
-proc nearest_tap {taps target x y cost_per_unit} {
+# a tap on the tree of the macro's own clock, never another clock's
+proc nearest_tap {taps source target x y cost_per_unit} {
     set best ""
     foreach tap $taps {
-        lassign $tap net arrival tap_x tap_y
+        lassign $tap net arrival tap_x tap_y tap_source
+        if {$tap_source ne $source} {
+            continue
+        }
         set cost [expr {abs($arrival - $target) + $cost_per_unit * (abs($tap_x - $x) + abs($tap_y - $y))}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $arrival]
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 974 "no tap on the tree of $source"
     }
     return [lrange $best 1 2]
 }
@@ -95,7 +109,8 @@ dict for {inst_name pin_names} $macro_pins {
     }
     set x [expr {$x - round(2.0 * [$block getDbUnitsPerMicron])}]
 
-    lassign [nearest_tap $taps [expr {[driver_mean $inst_name] - $lead - 60.0}] $x $y $distance_cost] net arrival
+    lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 60.0}] \
+        $x $y $distance_cost] net arrival
     set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -125,7 +140,7 @@ for {set round 0} {$round < 5} {incr round} {
             continue
         }
         set target [expr {$flops - $lead - ($clocked - $tap_arrival)}]
-        lassign [nearest_tap $taps $target $x $y $distance_cost] net arrival
+        lassign [nearest_tap $taps [dict get $macro_sources $inst_name] $target $x $y $distance_cost] net arrival
         $input disconnect
         $input connect $net
     }

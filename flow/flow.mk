@@ -36,7 +36,10 @@ SYNTH_HASH := $(call input_hash,$(RTL_FILES) design.json flow/kano_clock_gate.v 
 FLOORPLAN_HASH := $(call input_hash,constraints/shift.sdc flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl flow/check_sdc.tcl,$(SYNTH_HASH) $(PLACE_DONT_USE))
 PLACE_HASH := $(call input_hash,flow/resize.tcl flow/placed_timing.tcl flow/scan_chains.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call input_hash,flow/cts_before.tcl flow/cts_after.tcl,$(PLACE_HASH) $(DONT_USE))
-ROUTE_HASH := $(call input_hash,flow/global_route_before.tcl flow/global_route_after.tcl,$(CTS_HASH) $(DONT_USE))
+# repair on global-route parasitics over-fixes slew and setup: routed slews have come
+# out up to 14% over those it saw, and setup at a port-fed clock gate 8.9 ps short
+ROUTE_SETTINGS = SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10
+ROUTE_HASH := $(call input_hash,flow/global_route_before.tcl flow/global_route_after.tcl,$(CTS_HASH) $(DONT_USE) $(ROUTE_SETTINGS))
 FINISH_HASH := $(call input_hash,flow/final_report_before.tcl,$(ROUTE_HASH))
 
 .PHONY: synth floorplan place cts route finish check-floorplan flow-clean FORCE
@@ -79,7 +82,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(call stale,$(CTS_HASH),$(FLOW_RESULTS)/4_cts.odb) |
 
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(call stale,$(ROUTE_HASH),$(FLOW_RESULTS)/5_route.odb) | $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' $(ROUTE_SETTINGS) do-route
 	$(call finished,$(ROUTE_HASH),$@)
 
 finish: $(FLOW_RESULTS)/6_final.gds
