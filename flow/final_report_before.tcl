@@ -11,3 +11,6 @@ proc odb::dbObstruction_destroy {obstruction} {
         odb::dbObstruction_destroy_any $obstruction
     }
 }
+
+# the last setup and hold misses on extracted parasitics, mended by threshold swaps
+source [file join [file dirname [info script]] eco.tcl]

@@ -40,7 +40,7 @@ CTS_HASH := $(call input_hash,flow/cts_before.tcl flow/cts_after.tcl,$(PLACE_HAS
 # out up to 14% over those it saw, and setup at a port-fed clock gate 8.9 ps short
 ROUTE_SETTINGS = SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10
 ROUTE_HASH := $(call input_hash,flow/global_route_before.tcl flow/global_route_after.tcl,$(CTS_HASH) $(DONT_USE) $(ROUTE_SETTINGS))
-FINISH_HASH := $(call input_hash,flow/final_report_before.tcl,$(ROUTE_HASH))
+FINISH_HASH := $(call input_hash,flow/final_report_before.tcl flow/eco.tcl,$(ROUTE_HASH))
 
 .PHONY: synth floorplan place cts route finish check-floorplan flow-clean FORCE
 FORCE:
