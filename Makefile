@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests function early measure-faults signoff handoff
+.PHONY: ci model-test cases-check own-tests function early measure-faults signoff signoff-checks handoff
 
 # the checks run on every landing
 ci: model-test cases-check own-tests function check-floorplan measure-faults early
@@ -37,12 +37,18 @@ early: place
 
 # a clean rebuild to GDS, then sign-off and the project's own measurements;
 # it takes hours and runs outside CI, and every check runs even after a miss
+# (signoff-checks alone runs them on the block as built; RECORD=--record renews
+# runs/signoff.csv)
 SIGNOFF_OUT = build/signoff/full
+RECORD ?=
 signoff:
 	$(MAKE) flow-clean
 	$(MAKE) finish
+	$(MAKE) signoff-checks
+
+signoff-checks: finish
 	failed=""; \
-	signoff run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(RECORD) || failed="$$failed signoff"; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out build/scan_shift || failed="$$failed scan_shift"; \
 	for corner in slow typical fast; do \
 	    CLOCK_REPORT_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
