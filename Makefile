@@ -67,6 +67,7 @@ signoff-checks: finish
 	$(PYTHON) scripts/power_ratios.py build/signoff/power_full/report.json \
 	    build/signoff/power_quarter/report.json build/signoff/power_idle/report.json || failed="$$failed power_ratios"; \
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.odb runs/routed.png; \
+	$(PYTHON) scripts/congestion_picture.py $(FLOW_RESULTS)/route.guide runs/congestion.png || failed="$$failed congestion_picture"; \
 	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
 
 # views for chip integration: GDS, abstract, a timing model per corner (each in a

@@ -5,7 +5,8 @@
 # footprint and pins, so a swap moves no cell and leaves every wire as routed.
 # Setup: a cell on a failing path goes one step faster (R to L, L to SL).
 # Hold: a cell on a failing path goes one step slower (SL to L, L to R), where
-# the setup slack through it stays above the margin.
+# the setup slack through it stays above the margin. The flow sources this file
+# inside a procedure, so what the procedures share is global.
 
 set eco_margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : 3.0}]
 set eco_rounds 30
@@ -73,11 +74,11 @@ proc eco_swap {inst master} {
     incr ::eco_swaps
 }
 
-set eco_log [open $eco_report w]
-set eco_swaps 0
+set ::eco_log [open $eco_report w]
+set ::eco_swaps 0
 lassign [eco_worst] setup hold
 utl::info FLW 980 [format "ECO start: setup %.1f ps, hold %.1f ps (margin %.1f ps)" $setup $hold $eco_margin]
-puts $eco_log [format "start: setup %.1f ps, hold %.1f ps, margin %.1f ps" $setup $hold $eco_margin]
+puts $::eco_log [format "start: setup %.1f ps, hold %.1f ps, margin %.1f ps" $setup $hold $eco_margin]
 
 # setup first, then hold, each until the margin is met or nothing is left to swap
 # a netlist edit makes the found paths stale, so each round reads its paths' cells first
@@ -143,9 +144,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 
 lassign [eco_worst] setup hold
-utl::info FLW 981 [format "ECO end: %d swaps, setup %.1f ps, hold %.1f ps" $eco_swaps $setup $hold]
-puts $eco_log [format "end: %d swaps, setup %.1f ps, hold %.1f ps" $eco_swaps $setup $hold]
-close $eco_log
+utl::info FLW 981 [format "ECO end: %d swaps, setup %.1f ps, hold %.1f ps" $::eco_swaps $setup $hold]
+puts $::eco_log [format "end: %d swaps, setup %.1f ps, hold %.1f ps" $::eco_swaps $setup $hold]
+close $::eco_log
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $eco_report
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $eco_report
 check_placement
