@@ -1,16 +1,22 @@
-# ECO on the routed block, before the final report writes its views (times in
-# the libraries' unit, ps): the last
-# setup and hold misses on extracted parasitics are mended by threshold swaps
-# alone. ASAP7's L, R and SL cells of one function and drive share their
-# footprint and pins, so a swap moves no cell and leaves every wire as routed.
+# ECO on the routed block (times in the libraries' unit, ps): the last setup and
+# hold misses on extracted parasitics are mended by threshold swaps alone.
+# ASAP7's L, R and SL cells of one function and drive share their footprint and
+# pins, so a swap moves no cell and leaves every wire as routed.
 # Setup: a cell on a failing path goes one step faster (R to L, L to SL).
 # Hold: a cell on a failing path goes one step slower (SL to L, L to R), where
-# the setup slack through it stays above the margin. The flow sources this file
-# inside a procedure, so what the procedures share is global.
+# the setup slack through it stays above the margin.
+# It runs in an openroad session of its own, started by flow/final_report_before.tcl
+# with the flow's settings, and writes its swaps to 6_eco_swaps.txt, which that
+# script applies: extraction drops the router's patches from the database it
+# runs on, so the database that is written must not be extracted first.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
 
 set eco_margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : 3.0}]
 set eco_rounds 30
 set eco_report $::env(REPORTS_DIR)/6_eco.rpt
+set eco_plan [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
 
 set ::clock_tree_built 1
 source $::env(KANO_SDC)
@@ -71,10 +77,12 @@ proc eco_swap {inst master} {
     set from [[$inst getMaster] getName]
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
     puts $::eco_log "[$inst getName] $from -> [$master getName]"
+    puts $::eco_plan [list [$inst getName] [$master getName]]
     incr ::eco_swaps
 }
 
 set ::eco_log [open $eco_report w]
+set ::eco_plan $eco_plan
 set ::eco_swaps 0
 lassign [eco_worst] setup hold
 utl::info FLW 980 [format "ECO start: setup %.1f ps, hold %.1f ps (margin %.1f ps)" $setup $hold $eco_margin]
@@ -147,6 +155,6 @@ lassign [eco_worst] setup hold
 utl::info FLW 981 [format "ECO end: %d swaps, setup %.1f ps, hold %.1f ps" $::eco_swaps $setup $hold]
 puts $::eco_log [format "end: %d swaps, setup %.1f ps, hold %.1f ps" $::eco_swaps $setup $hold]
 close $::eco_log
+close $::eco_plan
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $eco_report
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $eco_report
-check_placement

@@ -12,5 +12,21 @@ proc odb::dbObstruction_destroy {obstruction} {
     }
 }
 
-# the last setup and hold misses on extracted parasitics, mended by threshold swaps
-source [file join [file dirname [info script]] eco.tcl]
+# the last setup and hold misses on extracted parasitics, mended by threshold
+# swaps that flow/eco.tcl chooses in a session of its own (it inherits the flow's
+# settings); each swap keeps the cell's place and pins, and so every wire
+exec openroad -no_init -exit -threads $::env(NUM_CORES) [file join [file dirname [info script]] eco.tcl] \
+    >@ stdout 2>@ stderr
+set swaps [open $::env(RESULTS_DIR)/6_eco_swaps.txt]
+set swapped 0
+while {[gets $swaps line] >= 0} {
+    lassign $line inst_name master_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+        utl::error FLW 982 "ECO: cannot swap $inst_name to $master_name"
+    }
+    incr swapped
+}
+close $swaps
+utl::info FLW 983 "ECO: $swapped threshold swaps applied"

@@ -31,6 +31,28 @@ def overlaps(box, area):
     return box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
 
 
+# a routed wire's segments and vias as boxes (odb.Rect), from its path points: a
+# via, and a patch, is taken at the point it hangs on, without its own extent
+def wire_boxes(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    previous = None
+    while True:
+        operation = decoder.next()
+        if operation == odb.dbWireDecoder.END_DECODE:
+            return
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                         odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif operation in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            if previous is not None:
+                yield odb.Rect(min(x, previous[0]), min(y, previous[1]), max(x, previous[0]), max(y, previous[1]))
+            else:
+                yield odb.Rect(x, y, x, y)
+            previous = (x, y)
+
+
 # utilization at the floorplan over the core less the notch
 block = load(floorplan_path)
 dbu = block.getDbUnitsPerMicron()
@@ -63,7 +85,7 @@ for net in block.getNets():
         shapes += sum(1 for box in special.getWires() if overlaps(box, notch))
     wire = net.getWire()
     if wire:
-        shapes += sum(1 for box in wire.getGeometry() if overlaps(box, notch))
+        shapes += sum(1 for box in wire_boxes(wire) if overlaps(box, notch))
 check(shapes == 0, f"no wire or strap in the notch ({shapes} shapes)")
 
 

@@ -1,7 +1,8 @@
-# Writes two damaged copies of a placed database, for the measurement scripts'
+# Writes three damaged copies of a placed database, for the measurement scripts'
 # failure tests (tests/measure/run.sh):
 #   slvt.odb     every logic cell that has an SLVT twin swapped to it
 #   ungated.odb  every flop's clock pin moved from its clock gate's net to the clock port's net
+#   notch_wire.odb  a wire on M4 through the notch
 # usage: openroad -python -no_init -exit tests/measure/bad_copies.py PLACED.odb OUT_DIR
 import os
 import sys
@@ -43,3 +44,17 @@ for inst in block.getInsts():
             moved += 1
 odb.write_db(database, os.path.join(out, "ungated.odb"))
 print(f"bad_copies: {moved} flop clock pins moved to the clock port in ungated.odb")
+
+# a wire through the notch, for scripts/check_floorplan.py's wire check
+database, block = load()
+tech_layer = database.getTech().findLayer("M4")
+net = next(net for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getWire() is None)
+wire = odb.dbWire.create(net)
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+encoder.newPath(tech_layer, "ROUTED")
+encoder.addPoint(180000, 90000)
+encoder.addPoint(190000, 90000)
+encoder.end()
+odb.write_db(database, os.path.join(out, "notch_wire.odb"))
+print(f"bad_copies: a wire on M4 through the notch for net {net.getName()} in notch_wire.odb")

@@ -3,7 +3,8 @@
 # the placed block with its flops taken off their clock gates (gated_share), a
 # copy with every cell swapped to SLVT (slvt_share), the placed block before its
 # clock tree (clock_report), and power figures with idle and quarter load over
-# their limits (power_ratios). An exit of 0 or of 2 (could not run) fails here.
+# their limits (power_ratios), and a copy with a wire through the notch
+# (check_floorplan). An exit of 0 or of 2 (could not run) fails here.
 # usage: tests/measure/run.sh PLACED.odb OUT_DIR
 set -u
 placed=$1
@@ -22,7 +23,7 @@ expect_miss() {
     shift
     "$@" > "$out/$label.log" 2>&1
     local status=$?
-    grep -E '^(gated_share|slvt_share|clock_report|power_ratios)' "$out/$label.log" | tail -3
+    grep -E '^(gated_share|slvt_share|clock_report|power_ratios|MISS)' "$out/$label.log" | tail -3
     if [ $status -eq 1 ]; then
         echo "measure: $label reports a miss on its bad input, as it must"
     else
@@ -36,6 +37,8 @@ expect_miss slvt_share openroad -python -no_init -exit "$root/scripts/slvt_share
 expect_miss clock_report env CLOCK_REPORT_DB="$placed" CLOCK_REPORT_CORNER=slow \
     CLOCK_REPORT_SDC="$root/constraints/func.sdc" FLOW_HOME="$FLOW_HOME" \
     openroad -no_init -exit "$root/scripts/clock_report.tcl"
+expect_miss check_floorplan openroad -python -no_init -exit "$root/scripts/check_floorplan.py" \
+    "$(dirname "$placed")/2_floorplan.odb" "$out/notch_wire.odb" "$root/flow/config.mk"
 expect_miss power_ratios python3 "$root/scripts/power_ratios.py" "$root/tests/cases/power/full.json" \
     "$root/tests/cases/power/quarter_high.json" "$root/tests/cases/power/idle_high.json"
 
