@@ -1,3 +1,6 @@
+# the banks' M9 straps join the supply pins
+source [file join [file dirname [info script]] supply_pins.tcl]
+
 # the kit gives M8 and M9 no resistance, which stops the grid analysis
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0

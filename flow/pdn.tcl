@@ -27,11 +27,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # grid banks
 # M5 straps across each bank's M4 supply pins, and M7 to M9 straps over each
 # bank, which doubles the mesh over both bank groups where the current is highest.
-# The M9 straps here replace the core's over the banks, so they are supply pins
-# too: without them the banks were fed along M8 from the core's straps, and the
+# The M9 straps here replace the core's over the banks, so flow/supply_pins.tcl
+# makes them supply pins too (pdngen takes -pins for the core grid alone):
+# without them the banks were fed along M8 from the core's straps, and the
 # sign-off drop at bank 3 was 17.4% (run 11)
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-    -halo {1.08 1.08 1.08 1.08} -grid_over_boundary -pins M9
+    -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.544 -pitch 4.18 -offset 0.5
 add_pdn_stripe -grid banks -layer M8 -width 1.6 -spacing 1.6 -pitch 8.4 -offset 1.0
