@@ -43,7 +43,7 @@ with the commit or run that made it.
        serves the flush.
      - ``test=forward``, slow-corner setup of the accumulate loop, placed
        congestion map
-     - ``test=forward`` passes. Placed loop slack +119.5 ps (run 6). Global route without overflow, fullest at the notch pocket (run 9, ``runs/congestion.png``)
+     - ``test=forward`` passes. Placed loop slack +119.5 ps (run 6). Global route without overflow, fullest at the notch pocket (run 9; run 12's guides in ``runs/congestion.png``)
    * - R3
      - At four lanes with x0 = 5, the second half-row (x = 9 to 12, banks 1
        to 4) was rotated by 5 into banks 5, 6, 7 and 0.
@@ -105,7 +105,7 @@ with the commit or run that made it.
      - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops, and
        every access has at least one wait state.
      - Functional-mode port timing at the slow corner
-     - Placed, ideal clocks: ``pclk`` paths +1.6 ns (run 6). Sign-off timing not yet run
+     - Placed, ideal clocks: ``pclk`` paths +1.6 ns (run 6). Sign-off, routed (run 12): every setup, output-setup and hold item passes in ``func`` and ``shift`` at SS, TT and FF
    * - R10
      - The middle third holds four banks with their channels (about
        2,000 um2) and the lanes (about 3,600 um2 before repair) in about
@@ -124,7 +124,7 @@ with the commit or run that made it.
        drive them, and hold buffers are budgeted at about 10% of cells.
      - Hold buffer count and fast-corner hold after clock tree synthesis, in
        the run record
-     - After the tree (run 8): 3,813 hold buffers (8.0% of cells), hold +9.3 ps with a 10 ps margin, macro lead 10 to 46 ps at the fast corner. Routed hold not yet run
+     - After the tree (run 8): 3,813 hold buffers (8.0% of cells), hold +9.3 ps with a 10 ps margin, macro lead 10 to 46 ps at the fast corner. Run 11: macro lead 10.4 to 48.5 ps at the fast corner after the tree and 4,573 hold buffers (9.4% of cells) after routing, so the lead stays short of 63 ps and buffers make up the rest; sign-off hold at FF +3.8 ps (run 12)
    * - R12
      - A group of four banks draws about 14 mW over about 2,000 um2, several
        times the mean power density of the block, so the drop near the notch
@@ -133,7 +133,7 @@ with the commit or run that made it.
      - M8 and M9 are widened over both bank groups, and the drop is computed
        with trial-synthesis power before the outline is fixed.
      - Sign-off IR check and the grid's drop map
-     - Not yet run: needs routing
+     - Run 11: 17.4% on VDD at bank 3, since the banks' own M9 straps, which replace the core's over the banks, were not supply pins and the banks were fed along M8. With them made pins (run 12): 1.22% on VDD and 1.24% on VSS, at most 3%
 
 The review also worked through the following and found them sound: the
 walker's 26-bit sums at both extremes, floor and phase for negative

@@ -20,7 +20,9 @@ and cleared in one extra iteration, so no blockage was added.
     [INFO RSZ-0098] No setup violations found
     [INFO RSZ-0032] Inserted 252 hold buffers.
 
-``runs/congestion.png`` shows guide use per gcell. The pocket south-west of
+The congestion picture committed with this run showed guide use per gcell
+(``runs/congestion.png`` now shows run 12's, drawn by
+``scripts/congestion_picture.py``). The pocket south-west of
 the notch's inner corner and the mouths of the four southern bank channels are
 the fullest (575 gcells at 70% or more of their tracks), as the review expected
 (R2), but the router's own report has no overflow. Design area after global

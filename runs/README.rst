@@ -7,7 +7,9 @@ uncertainty, scan flops and clock gates in, and ideal clocks with placement
 parasitics, as the flow's ``flow/placed_timing.tcl`` reports them. Area is
 standard-cell area after placement, without taps and macros. Hold, overflow and
 DRC counts need the clock tree and routing. From run 8 on, timing is after the
-clock tree with propagated clocks, at the slow and fast corners.
+clock tree with propagated clocks, at the slow and fast corners. From run 10
+on, WNS, TNS and hold are sign-off's, on extracted parasitics at every corner
+(setup at SS, hold at its worst corner), and area is sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +114,33 @@ clock tree with propagated clocks, at the slow and fast corners.
      - 11,868 after the first detailed pass
      - 10,848 incl. taps (design area)
      - `09-global-route.rst <09-global-route.rst>`_
+   * - 10
+     - 58386a7
+     - GDS and sign-off
+     - -0.955 (sign-off, SS)
+     - -0.955 (1 endpoint)
+     - -1.15 ps at FF (4 endpoints)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 6,971.8 (sign-off cell area)
+     - `10-routing-and-signoff.rst <10-routing-and-signoff.rst>`_
+   * - 11
+     - 0782b00
+     - GDS and sign-off
+     - +20.3 (sign-off, SS)
+     - 0
+     - +3.8 ps at FF
+     - 0
+     - 0 (router); 15,962 in sign-off (patches lost)
+     - 6,985.0 (sign-off cell area)
+     - `11-closure-run.rst <11-closure-run.rst>`_
+   * - 12
+     - 3e9960c
+     - GDS and sign-off (SIGNOFF PASS)
+     - +20.3 (sign-off, SS)
+     - 0
+     - +3.8 ps at FF
+     - 0
+     - 0 (router and sign-off)
+     - 6,985.0 (sign-off cell area)
+     - `12-signed-off.rst <12-signed-off.rst>`_

@@ -1,0 +1,114 @@
+Run 12: the whole flow and sign-off with the banks' M9 pins and the split ECO
+=============================================================================
+
+The whole flow at commit 3e9960c with ``NUM_CORES`` = 8 (synthesis taken from
+run 11, whose inputs are unchanged; the flow's content stamps agreed), then
+``make signoff-checks RECORD=--record``. Against run 11 it adds the banks' M9
+straps as supply pins (``flow/supply_pins.tcl``) and applies the ECO's swaps
+to a database that was never extracted (``flow/eco.tcl``, chosen in a session
+of its own).
+
+Flow
+----
+
+The extra pins change neither placement nor routing: the tree, global route
+and detailed route came out as in run 11 (4,288 hold buffers after the tree,
+343,751 um of global route with no overflow, detailed route 11,497 → 1,190 →
+740 → 14 → 0 violations, 264,688 um and 451,350 vias). ``flow/supply_pins.tcl``
+made 22 VDD and 23 VSS pin shapes on M9, 8 of each the banks' own straps.
+
+The ECO found setup +28.2 ps and hold +1.7 ps on the flow's extraction and
+applied 4 swaps from L to R::
+
+    [INFO FLW-0980] ECO start: setup 28.2 ps, hold 1.7 ps (margin 3.0 ps)
+    [INFO FLW-0981] ECO end: 4 swaps, setup 28.2 ps, hold 3.3 ps
+    [INFO FLW-0983] ECO: 4 threshold swaps applied
+
+The final database keeps all 76,543 of the router's patches.
+
+Sign-off
+--------
+
+``SIGNOFF PASS kano_grd: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, recorded into ``runs/signoff.csv`` (record is N/A in
+the recording run itself). The not-applicable checks: nothing is frozen in
+the configuration, the kit has no antenna rules, no view is listed as rebuilt,
+no macro is a hardened block, no fault is listed.
+
+Worst slack (ns), extracted parasitics, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +0.0203
+     - +0.1662
+     - +0.2473
+     - +0.0206
+     - +0.0101
+     - +0.0038
+   * - ``shift``
+     - +0.6626
+     - +0.7384
+     - +0.7809
+     - +0.0206
+     - +0.0101
+     - +0.0038
+
+The worst setup path at SS runs from ``m_axis_tready`` to the enable of
+``flush/g_store[2].u_entry_gate``; the worst hold path at FF from
+``banks[4].accum/stage_word[2][1]`` to the scan input of
+``flush/fetch_valid[1]``. Paths that touch the macros are estimates, since
+their timing views are typical only.
+
+Other figures: port skew 39.0 ps at SS (at most 45.45 ps, 0 of 406 port
+registers over), clock-pin slew 45.9 ps at TT (at most 60 ps), worst signal
+slew 0.275 ns at SS (at most 0.32 ns), static IR drop 1.22% on VDD and 1.24%
+on VSS (at most 3%), DRC 0 judged markers (the deck ran on 49 of 242 windows
+and leaves out 24,461 markers in 21 rules that stock blocks break too), LVS
+7 of 7 items (ASAP7 has no LVS deck: metal and vias traced to the cells'
+pins), router rules 0, 48,582 signal nets with no open, coverage 100% of
+lines and branches, mutants 93.3% (28 of 30) and 95% in control (19 of 20).
+Power on ``test=workload``: 110.2 mW, of which 81.7 mW is the macros' Liberty
+estimate.
+
+Power and own measurements
+--------------------------
+
+Power at TT on the routed netlist with extracted parasitics, each window from
+the run's own marks, SRAM power from the macros' Liberty views (an
+estimate)::
+
+    power_ratios: full 110.167 mW, macros 81.681 mW, cells 28.487 mW
+    power_ratios: quarter 89.337 mW, macros 81.142 mW, cells 8.195 mW
+    power_ratios: idle 82.146 mW, macros 80.966 mW, cells 1.180 mW
+    power_ratios idle 4.1% (at most 15%), quarter 28.8% (at most 40%) of full-load cell power: pass
+
+::
+
+    scan_shift 9 of 9 chains deliver the 96-bit pattern, 7089 of 7089 scan flops on chains: pass
+    clock_report slow clk insertion min 237.8 mean 289.6 max 341.3 ps, skew 103.5 ps, 6828 flops
+    clock_report slow pclk insertion min 167.9 mean 184.3 max 189.9 ps, skew 22.0 ps, 261 flops
+    clock_report typical clk insertion min 175.5 mean 211.3 max 245.8 ps, skew 70.2 ps, 6828 flops
+    clock_report typical pclk insertion min 123.6 mean 135.9 max 140.5 ps, skew 16.9 ps, 261 flops
+    clock_report fast clk insertion min 138.3 mean 166.8 max 194.5 ps, skew 56.2 ps, 6828 flops
+    clock_report fast pclk insertion min 98.0 mean 108.0 max 112.6 ps, skew 14.6 ps, 261 flops
+    clock_report slow hold buffers 4573 (9.4% of 48423 logic cells)
+    gated_share 98.9% (7012 of 7089 flops behind a clock gate), target at least 85%: pass
+    slvt_share 0.7% (349 of 48423 logic cells; L 42034, R 6040, SRAM 0), target at most 25%: pass
+    ok    utilization over the notched core at floorplan 53.7% (54% planned)
+    ok    no cell in the notch (0: )
+    ok    no pin in the notch (0)
+    ok    no wire or strap in the notch (0 shapes)
+    congestion_picture: 370 x 184 gcells of 0.57 um, 9174 at 70% or more of their tracks on some layer, worst 171%
+
+The macros' clock leads on extracted parasitics are 22.1 to 83.9 ps at the
+slow corner and 13.5 to 47.6 ps at the fast one (``ktable/table_ram`` 35.0
+and 21.9 ps). ``runs/routed.png`` and ``runs/congestion.png`` are this run's.
