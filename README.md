@@ -109,6 +109,13 @@ Open items
   `signoff-checks`) last ran at commit 58386a7 (run 10); runs 11 and 12 ran
   the same stages through `make route`, `make finish` and
   `make signoff-checks`.
+- The `duplicates` tool lists repeated code that is not refactored: the
+  real and imaginary multiplier instances in `kano_lane.sv` and
+  `kano_row.sv` (D4), the fetched-kernel connections of two instances in
+  `kano_grd.sv` (D2), the
+  case builders in `tests/cases/gen_cases.py` (D1) and the set-up of the
+  small test benches (D3, D7, D8). The RTL ones would be RTL changes after
+  freeze, which need a reason from a report, a review or a failing test.
 - The unit region guides (review finding R10) are computed from the per-unit
   area table and measured after placement, but not enforced: OpenROAD's global
   placer diverged with them as regions, and a start seeded from them cost 31 ps
