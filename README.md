@@ -104,8 +104,10 @@ Open items
 - The ECO mends only what a threshold swap can: a path whose cells are
   already at the end of the L, R, SL order, or whose setup slack is under
   12 ps, is left to the next flow run.
-- `make handoff` (views for chip integration) is written and has not been run
-  on run 12's block. `make signoff` as a whole (clean rebuild, then
+- `make handoff` ran on run 12's block and wrote its views (GDS, abstract
+  LEF, netlist, SPEF, a Liberty timing model for SS, TT and FF, each from a
+  session of its own, and the SDCs); no top level has read them yet, so they
+  are unchecked by a user. `make signoff` as a whole (clean rebuild, then
   `signoff-checks`) last ran at commit 58386a7 (run 10); runs 11 and 12 ran
   the same stages through `make route`, `make finish` and
   `make signoff-checks`.
