@@ -46,7 +46,7 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) signoff-checks
 
-signoff-checks: finish
+signoff-checks: finish handoff
 	failed=""; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(RECORD) || failed="$$failed signoff"; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out build/scan_shift || failed="$$failed scan_shift"; \
@@ -70,19 +70,22 @@ signoff-checks: finish
 	$(PYTHON) scripts/congestion_picture.py $(FLOW_RESULTS)/route.guide runs/congestion.png || failed="$$failed congestion_picture"; \
 	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
 
-# views for chip integration: GDS, abstract, a timing model per corner (each in a
-# session of its own), netlist, parasitics and the constraints by mode
+# views for chip integration: GDS, abstract, netlist, parasitics, and per corner the
+# stand-alone constraints by mode and a timing model, each corner in sessions of its own
+# (with several corners loaded the fast model takes slow delays); the LEF and models are
+# committed in views/ and sign-off holds them to these
 HANDOFF = build/handoff
 handoff: finish
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
+	pids=""; \
 	for corner in slow typical fast; do \
-	    HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
-	done
+	    bash scripts/handoff.sh $(FLOW_RESULTS) $(HANDOFF) $$corner 2 > $(HANDOFF)/handoff_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(HANDOFF)/handoff_slow.txt $(HANDOFF)/handoff_typical.txt $(HANDOFF)/handoff_fast.txt; \
+	[ $$failed -eq 0 ]
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/kano_grd.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/kano_grd.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/kano_grd.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)

@@ -1,46 +1,203 @@
-set results $::env(HANDOFF_RESULTS)
 set out $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
+set step $::env(HANDOFF_STEP)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 
 proc stop {message} {
     puts "handoff: $message"
     exit 2
 }
 
-set database $results/6_final.odb
-set spef $results/6_final.spef
-foreach file [list $database $spef constraints/func.sdc] {
+# the routed block by default; the project's tests give a placed one without parasitics
+set results [expr {[info exists ::env(HANDOFF_RESULTS)] ? $::env(HANDOFF_RESULTS) : ""}]
+set database [expr {[info exists ::env(HANDOFF_DATABASE)] ? $::env(HANDOFF_DATABASE) : "$results/6_final.odb"}]
+set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$results/6_final.spef"}]
+foreach file [list $database constraints/$mode.sdc {*}[expr {$spef eq "" ? "" : $spef}]] {
     if {![file isfile $file]} {
         stop "cannot read $file"
     }
 }
 
-# one corner a session, so that the model's arcs take no delay from another corner
+# one corner a session, so that no figure takes a delay from another corner
 source [file join [file dirname [info script]] corner_libraries.tcl]
 if {[catch {read_corner_libraries $corner} process]} {
     stop $process
 }
 file mkdir $out
 read_db $database
-
-# the model is read against the integrator's own drivers, so the ports' driving
-# cell is left out; it would otherwise be counted into every input arc
-set text [read [open constraints/func.sdc]]
-set model_sdc $out/kano_grd_model.sdc
-set channel [open $model_sdc w]
-puts $channel [regsub -all -line {^set_driving_cell .*$} $text {}]
-close $channel
 set ::clock_tree_built 1
-read_sdc $model_sdc
-read_spef $spef
-set_clock_latency -source 0 [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
-set name kano_grd_$process
-write_timing_model -library_name $name -cell_name kano_grd $out/$name.lib
-puts "handoff: $out/$name.lib"
+# worst setup and hold slack of every constrained port, in ps
+proc write_port_slacks {file} {
+    set channel [open $file w]
+    set ports {}
+    foreach port [get_ports *] {
+        dict set ports [get_full_name $port] $port
+    }
+    foreach name [lsort -dictionary [dict keys $ports]] {
+        set port [dict get $ports $name]
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        set row [list $name]
+        foreach delay {max min} {
+            set path [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
+            lappend row [expr {[llength $path] ? [format %.2f [get_property $path slack]] : "none"}]
+        }
+        puts $channel [join $row \t]
+    }
+    close $channel
+}
 
-# the abstract once, in the slow corner's session
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/kano_grd.lef
-    puts "handoff: $out/kano_grd.lef"
+set standalone $out/${mode}_$process.sdc
+set slacks $out/port_slack_${mode}_$process.tsv
+
+switch $step {
+    constraints {
+        # the project's constraints, with port budgets against the mean clock arrival
+        read_sdc constraints/$mode.sdc
+        if {$spef ne ""} {
+            read_spef $spef
+        }
+        report_checks -path_delay max -format end > /dev/null
+
+        # the same budgets as numbers, with this corner's late (max) or early (min) clock
+        # arrival at the register that the project's SDC refers to
+        set arrivals {}
+        foreach name [array names ::clock_arrival::chosen] {
+            lassign [split $name ,] clock label
+            set vertex [lindex [$::clock_arrival::chosen($name) vertices] 0]
+            foreach delay {max min} {
+                set found [::clock_arrival::edges $vertex rise $delay]
+                set keys [dict keys $found [list $clock * rise]]
+                if {[llength $keys] != 1} {
+                    stop "no single $delay arrival of $clock at $label"
+                }
+                dict set arrivals $clock $delay [sta::time_sta_ui [dict get $found [lindex $keys 0]]]
+            }
+            dict set arrivals $clock register $label
+        }
+
+        set lines {}
+        lappend lines "# $mode mode at $process, written by scripts/handoff.tcl (make handoff) from"
+        lappend lines "# constraints/$mode.sdc on the routed block with its extracted parasitics. Port delays"
+        lappend lines "# are numbers that include the block's own clock arrival at this corner, with clocks"
+        lappend lines "# propagated from the ports and no source latency:"
+        dict for {clock figures} $arrivals {
+            lappend lines [format "#   %s: %.1f ps late, %.1f ps early, at %s" $clock \
+                [dict get $figures max] [dict get $figures min] [dict get $figures register]]
+        }
+        lappend lines ""
+        set channel [open constraints/$mode.sdc]
+        set skip 0
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^source .*sdc\.tcl$} $line] || [regexp {^set \w+_arrival \[at_mean_arrival} $line]} {
+                continue
+            }
+            if {[regexp {^if \{\[info exists ::clock_tree_built\]} $line]} {
+                lappend lines {set_propagated_clock [all_clocks]}
+                set skip 1
+                continue
+            }
+            if {$skip} {
+                set skip [expr {$line ne "\}"}]
+                continue
+            }
+            # an output's budget is what the chip leaves after the block's own clock arrival
+            set sign [expr {[string match set_output_delay* $line] ? -1 : 1}]
+            while {[regexp -indices {\{\*\}\$(\w+)_arrival -(max|min) ([0-9.]+)} $line whole clock delay budget]} {
+                set clock [string range $line {*}$clock]
+                set delay [string range $line {*}$delay]
+                set budget [string range $line {*}$budget]
+                if {![dict exists $arrivals $clock]} {
+                    stop "no arrival measured for $clock"
+                }
+                set value [format %.2f [expr {$budget + $sign * [dict get $arrivals $clock $delay]}]]
+                set line [string replace $line {*}$whole "-clock $clock -$delay $value"]
+            }
+            if {[string match {*_arrival*} $line]} {
+                stop "unconverted line: $line"
+            }
+            lappend lines $line
+        }
+        close $channel
+        set channel [open $standalone w]
+        puts $channel [join $lines \n]
+        close $channel
+        write_port_slacks $slacks
+        puts "handoff: $standalone"
+    }
+
+    check {
+        # the stand-alone constraints must give every port the slack that the project's give
+        read_sdc $standalone
+        if {$spef ne ""} {
+            read_spef $spef
+        }
+        write_port_slacks $out/port_slack_${mode}_${process}_standalone.tsv
+        set expected [split [string trim [read [open $slacks]]] \n]
+        set found [split [string trim [read [open $out/port_slack_${mode}_${process}_standalone.tsv]]] \n]
+        if {[llength $expected] != [llength $found] || [llength $expected] == 0} {
+            stop "$standalone: [llength $found] ports against [llength $expected]"
+        }
+        set differ 0
+        foreach want $expected got $found {
+            foreach a [lrange $want 1 end] b [lrange $got 1 end] {
+                if {[lindex $want 0] ne [lindex $got 0] || ($a ne $b && ($a eq "none" || $b eq "none" || abs($a - $b) > 0.05))} {
+                    puts "handoff: [lindex $want 0] slack [lrange $got 1 end] against [lrange $want 1 end]"
+                    incr differ
+                }
+            }
+        }
+        if {$differ} {
+            puts "handoff: MISS $standalone: $differ port slacks differ from constraints/$mode.sdc"
+            exit 1
+        }
+        puts "handoff: $standalone gives every port the same slack ([llength $found] ports)"
+    }
+
+    model {
+        # the model is read against the integrator's own drivers, so the ports' driving
+        # cell is left out; it would otherwise be counted into every input arc
+        set text [read [open $standalone]]
+        set model_sdc $out/kano_grd_model_$process.sdc
+        set channel [open $model_sdc w]
+        puts $channel [regsub -all -line {^set_driving_cell .*$} $text {}]
+        close $channel
+        read_sdc $model_sdc
+        read_spef $spef
+
+        set name kano_grd_$process
+        write_timing_model -library_name $name -cell_name kano_grd $out/$name.lib
+        set channel [open $out/$name.lib]
+        set text [read $channel]
+        close $channel
+        set note "written by write_timing_model in scripts/handoff.tcl (make handoff), func mode"
+        if {![regsub {comment\s*: "";} $text "comment : \"$note\";" text]} {
+            stop "$out/$name.lib has no comment line"
+        }
+        set channel [open $out/$name.lib w]
+        puts -nonewline $channel $text
+        close $channel
+        puts "handoff: $out/$name.lib"
+
+        # the abstract once, in the slow corner's session
+        if {$corner eq "slow"} {
+            write_abstract_lef -bloat_occupied_layers $out/kano_grd.lef.raw
+            set channel [open $out/kano_grd.lef.raw]
+            set text [read $channel]
+            close $channel
+            set channel [open $out/kano_grd.lef w]
+            puts $channel "# written by write_abstract_lef in scripts/handoff.tcl (make handoff)"
+            puts -nonewline $channel $text
+            close $channel
+            file delete $out/kano_grd.lef.raw
+            puts "handoff: $out/kano_grd.lef"
+        }
+    }
+
+    default {
+        stop "no step $step"
+    }
 }

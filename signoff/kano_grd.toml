@@ -60,6 +60,15 @@ from = ["cdc.response_error", "cdc.response_data"]
 to = ["apb.error_captured", "apb.apb_prdata", "apb.kernel_data"]
 reason = "the response is held while the acknowledge is up, and pclk takes it only after the synchronized acknowledge"
 
+# hand-off views, committed for chip integration and written again by make handoff
+[[rebuilt]]
+committed = "views/kano_grd.lef"
+built = "build/handoff/kano_grd.lef"
+
+[[rebuilt]]
+committed = "views/kano_grd_*.lib"
+built = "build/handoff/kano_grd_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,223 @@
+set views $::env(READBACK_VIEWS)
+set corner $::env(READBACK_CORNER)
+
+proc stop {message} {
+    puts "readback: $message"
+    exit 2
+}
+
+source [file join [file dirname [info script]] corner_libraries.tcl]
+if {[catch {read_corner_libraries $corner} process]} {
+    stop $process
+}
+set lef $views/kano_grd.lef
+set model $views/kano_grd_$process.lib
+set constraints $views/func_$process.sdc
+set flat $views/port_slack_func_$process.tsv
+foreach file [list $lef $model $constraints $flat] {
+    if {![file isfile $file]} {
+        stop "cannot read $file"
+    }
+}
+
+# the abstract and the model
+if {[catch {
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+    read_lef $lef
+    read_liberty $model
+} message]} {
+    stop "$message"
+}
+set master [[ord::get_db] findMaster kano_grd]
+if {$master eq "NULL"} {
+    stop "$lef has no macro kano_grd"
+}
+
+# a one-instance top with the block's ports, buses whole
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set buses {}
+foreach term [$master getMTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$term getName]
+    set bit -1
+    regexp {^(\w+)\[(\d+)\]$} $name -> name bit
+    dict set buses $name direction [string tolower [$term getIoType]]
+    dict set buses $name bits [concat [expr {[dict exists $buses $name bits] ? [dict get $buses $name bits] : ""}] $bit]
+    dict set buses $name terms [concat [expr {[dict exists $buses $name terms] ? [dict get $buses $name terms] : ""}] $term]
+}
+set declarations {}
+set connections {}
+dict for {name bus} $buses {
+    set bits [dict get $bus bits]
+    set range [expr {[lindex $bits 0] < 0 ? "" : "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "}]
+    lappend declarations "    [dict get $bus direction] $range$name;"
+    lappend connections ".$name\($name\)"
+}
+file mkdir $views/readback
+set top $views/readback/kano_grd_top_$process.v
+set channel [open $top w]
+puts $channel "module kano_grd_top ([join [dict keys $buses] {, }]);"
+puts $channel [join $declarations \n]
+puts $channel "    kano_grd block ([join $connections {, }]);"
+puts $channel "endmodule"
+close $channel
+if {[catch {
+    read_verilog $top
+    link_design kano_grd_top
+} message]} {
+    stop "$top does not link: $message"
+}
+puts "readback: $lef and $model link under a one-instance top ([dict size $buses] ports, [llength [$master getMTerms]] pins)"
+
+# pin sides from the abstract
+proc side {box width height} {
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= 0.001} { return W }
+    if {$x1 >= $width - 0.001} { return E }
+    if {$y0 <= 0.001} { return S }
+    if {$y1 >= $height - 0.001} { return N }
+    return inside
+}
+set pins {}
+dict for {name bus} $buses {
+    set sides {}
+    set layers {}
+    set span {}
+    foreach term [dict get $bus terms] {
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+                set where [side $corners $width $height]
+                if {$where ni $sides} { lappend sides $where }
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $layers} { lappend layers $layer }
+                lassign $corners x0 y0 x1 y1
+                lappend span [expr {$where in {N S} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+            }
+        }
+    }
+    if {"inside" in $sides} {
+        stop "$name has a pin off the outline's edges"
+    }
+    dict set pins $name [format "%s %s %.3f-%.3f" [join $sides /] [join $layers /] \
+        [tcl::mathfunc::min {*}$span] [tcl::mathfunc::max {*}$span]]
+}
+
+# slack of each port under the hand-off constraints, the model in the place of the
+# block and derated as any other cell
+set ::clock_tree_built 1
+if {[catch {read_sdc $constraints} message]} {
+    stop "$constraints: $message"
+}
+proc worst {port delay} {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set path [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
+    if {![llength $path]} {
+        return none
+    }
+    set clock [get_property $path [expr {$side eq "-from" ? "startpoint_clock" : "endpoint_clock"}]]
+    return [list [get_property $path slack] [get_name $clock]]
+}
+set slacks {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    dict set slacks $name [list [worst $port max] [worst $port min]]
+}
+
+# the arcs: clocks ideal without uncertainty, every port delay 0
+foreach clock [all_clocks] {
+    set_clock_uncertainty 0 $clock
+}
+set arcs {}
+dict for {name figures} $slacks {
+    lassign $figures late early
+    if {$late eq "none" && $early eq "none"} {
+        continue
+    }
+    set clock [lindex [expr {$late ne "none" ? $late : $early}] 1]
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay 0 -clock $clock $port
+    } else {
+        set_output_delay 0 -clock $clock $port
+    }
+}
+dict for {name figures} $slacks {
+    lassign $figures late early
+    if {$late eq "none" && $early eq "none"} {
+        continue
+    }
+    set port [get_ports $name]
+    set clock [lindex [expr {$late ne "none" ? $late : $early}] 1]
+    set period [get_property [get_clocks $clock] period]
+    lassign [worst $port max] setup
+    lassign [worst $port min] hold
+    if {[get_property $port direction] eq "input"} {
+        # setup and hold that the pin asks of its data, from the clock port
+        dict set arcs $name [list $clock \
+            [expr {$setup eq "none" ? "none" : $period - $setup}] [expr {$hold eq "none" ? "none" : -$hold}]]
+    } else {
+        # latest and earliest data after the clock port's edge
+        dict set arcs $name [list $clock \
+            [expr {$setup eq "none" ? "none" : $period - $setup}] [expr {$hold eq "none" ? "none" : $hold}]]
+    }
+}
+
+# flat slacks of the same ports, from the routed block
+set flat_slacks {}
+foreach line [split [string trim [read [open $flat]]] \n] {
+    dict set flat_slacks [lindex $line 0] [lrange $line 1 2]
+}
+
+# one row a bus
+proc extreme {values pick} {
+    set values [lsearch -all -inline -not $values none]
+    if {![llength $values]} { return none }
+    return [format %.1f [tcl::mathfunc::$pick {*}$values]]
+}
+set report $views/readback/arcs_$process.tsv
+set channel [open $report w]
+puts $channel [join {port bits direction clock side layer span_um arc_late_ps arc_early_ps model_setup_ps model_hold_ps flat_setup_ps flat_hold_ps} \t]
+set missing 0
+dict for {name bus} $buses {
+    set rows {}
+    foreach term [dict get $bus terms] {
+        set bit [$term getName]
+        if {![dict exists $flat_slacks $bit] || ![dict exists $slacks $bit]} {
+            puts "readback: $bit has no slack in $flat or the model"
+            incr missing
+            continue
+        }
+        lappend rows $bit
+    }
+    set late {}; set early {}; set model_setup {}; set model_hold {}; set flat_setup {}; set flat_hold {}
+    set clocks {}
+    foreach bit $rows {
+        if {[dict exists $arcs $bit]} {
+            lassign [dict get $arcs $bit] clock arc_late arc_early
+            if {$clock ni $clocks} { lappend clocks $clock }
+            lappend late $arc_late
+            lappend early $arc_early
+        }
+        lassign [dict get $slacks $bit] max min
+        lappend model_setup [lindex $max 0]
+        lappend model_hold [lindex $min 0]
+        lassign [dict get $flat_slacks $bit] max min
+        lappend flat_setup $max
+        lappend flat_hold $min
+    }
+    set direction [dict get $bus direction]
+    lassign [dict get $pins $name] side layer span
+    puts $channel [join [list $name [llength $rows] $direction [expr {[llength $clocks] ? [join $clocks /] : "none"}] $side $layer $span \
+        [extreme $late max] [extreme $early min] \
+        [extreme $model_setup min] [extreme $model_hold min] [extreme $flat_setup min] [extreme $flat_hold min]] \t]
+}
+close $channel
+if {$missing} {
+    stop "$missing pins without a slack"
+}
+puts "readback: $report"
+puts [read [open $report]]
