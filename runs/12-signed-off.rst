@@ -112,3 +112,170 @@ estimate)::
 The macros' clock leads on extracted parasitics are 22.1 to 83.9 ps at the
 slow corner and 13.5 to 47.6 ps at the fast one (``ktable/table_ram`` 35.0
 and 21.9 ps). ``runs/routed.png`` and ``runs/congestion.png`` are this run's.
+
+Hold buffers by endpoint
+------------------------
+
+Hold repair names its buffers ``holdN``, inside the module of the pin it
+mends (4,250 at the top level and 323 in modules, 90 of them in ``cdc``).
+Run 12's final database holds 4,573 of them, all ``BUFx2_ASAP7_75t_R``, which
+is the 4,288 inserted after the tree and the 285 at global routing. The master
+alone does not mark them, since the placement and port buffers (``placeN``,
+``inputN``, ``outputN``) use it too.
+
+Each hold buffer is followed forward through buffers, other hold buffers
+included, to the pins its chain ends on, and each pin is classed by its cell
+and pin name. The bank inputs are driven by the wrapper's gates (AND2 on write
+data, AO21 on addresses, OR2 on enables) and 64 of the table's 96 write-data
+bits by inverters, so a buffer that serves them mostly stands before a gate.
+The walk therefore goes on through combinational cells to the first flop,
+clock gate, macro or output port, which gives the second pair of columns. A
+buffer whose pins fall in more than one class is counted once, as mixed. The
+script stops with exit 2 on a pin that it cannot class and on a database
+without hold buffers. It did so on a copy in which ``hold2906`` also drives a
+flop's clock pin, and on run 12's ``3_place.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - At the chain's end
+     - Share
+     - Through logic to the endpoint
+     - Share
+   * - Macro data inputs
+     - 32
+     - 0.7%
+     - 122
+     - 2.7%
+   * - Macro address and control inputs
+     - 0
+     - 0%
+     - 16
+     - 0.3%
+   * - Scan inputs (``SI``)
+     - 3,446
+     - 75.4%
+     - 3,446
+     - 75.4%
+   * - Flop data inputs (``D``)
+     - 321
+     - 7.0%
+     - 421
+     - 9.2%
+   * - Clock-gate enables
+     - 0
+     - 0%
+     - 0
+     - 0%
+   * - Output ports
+     - 0
+     - 0%
+     - 0
+     - 0%
+   * - Scan enables of flops and clock gates
+     - 0
+     - 0%
+     - 0
+     - 0%
+   * - Logic gate inputs
+     - 291
+     - 6.4%
+     - not a class
+     -
+   * - Mixed
+     - 483
+     - 10.6%
+     - 568
+     - 12.4%
+   * - Total
+     - 4,573
+     - 100%
+     - 4,573
+     - 100%
+
+All 483 mixed chains end on a scan input and a logic gate. Of the 568 mixed
+buffers at the endpoints, 260 reach flop data and scan inputs, and 308 reach a
+macro input together with flops::
+
+    hold_account mixed at endpoints, flop data + scan inputs: 260
+    hold_account mixed at endpoints, flop data + macro data + scan inputs: 218
+    hold_account mixed at endpoints, flop data + macro data: 85
+    hold_account macro inputs: 138   3.0% of hold buffers reach macro inputs alone, 446   9.8% reach one at all
+
+The buffers sit mostly on the scan paths. 3,446 serve scan inputs alone,
+where the design review (R11) expected about 1,850 on scan paths and about
+3,700 at the macro inputs if the macros were clocked with their flops. At the
+macros, 138 buffers (3.0%) reach macro inputs alone and 446 (9.8%) reach at
+least one. The macro clock leads at the fast corner, from
+``scripts/clock_report.tcl`` on the same database and parasitics, are 13.5 to
+47.6 ps on the write clocks (13.6 to 48.5 ps on the read clocks), against the
+63 ps of hold that R11 finds at each macro input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lead at FF, write / read clock (ps)
+     - Buffers on its inputs alone
+     - With other endpoints
+     - Inputs reached
+   * - ``banks[0]``
+     - 40.4 / 41.3
+     - 0
+     - 0
+     - 0 of 80
+   * - ``banks[1]``
+     - 33.8 / 34.5
+     - 0
+     - 115
+     - 64 of 80
+   * - ``banks[2]``
+     - 47.6 / 48.5
+     - 0
+     - 88
+     - 64 of 80
+   * - ``banks[3]``
+     - 44.2 / 45.1
+     - 8
+     - 9
+     - 17 of 80
+   * - ``banks[4]``
+     - 31.3 / 31.9
+     - 0
+     - 0
+     - 0 of 80
+   * - ``banks[5]``
+     - 39.5 / 38.6
+     - 0
+     - 48
+     - 33 of 80
+   * - ``banks[6]``
+     - 37.1 / 37.2
+     - 0
+     - 27
+     - 23 of 80
+   * - ``banks[7]``
+     - 13.5 / 13.6
+     - 8
+     - 18
+     - 24 of 80
+   * - ``ktable/table_ram``
+     - 21.9
+     - 122
+     - 3
+     - 100 of 106
+
+The kernel table takes 122 of the 138, on its write data from
+``cdc/access_write_data``. The banks take 16 on addresses and enables, 8 each
+on banks 3 and 7. The 308 mixed buffers that reach a macro input also reach
+flops (at the banks, the accumulator's own), and this count cannot tell which
+endpoint needed the delay, since that needs the slack of each path. Nothing
+in the design was changed. The figures came from::
+
+    openroad -python -no_init -exit -threads 4 scripts/hold_account.py \
+        build/flow/results/asap7/kano_grd/base/6_final.odb
+    CLOCK_REPORT_DB=build/flow/results/asap7/kano_grd/base/6_final.odb \
+        CLOCK_REPORT_SPEF=build/flow/results/asap7/kano_grd/base/6_final.spef \
+        CLOCK_REPORT_CORNER=fast FLOW_HOME=$FLOW_HOME \
+        openroad -no_init -exit -threads 4 scripts/clock_report.tcl
