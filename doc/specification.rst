@@ -381,8 +381,9 @@ to the kit's integrated clock gate.
 Every gate's enable includes its own domain's reset (``reset`` or
 ``apb_reset``), because a synchronous reset needs a clock edge. Flops without
 an enable, such as the synchronizers and the reset pin flops, are not gated.
-The macro clock pins take ``clk`` ungated, and the macros' own read and write
-enables stop their activity. At least 85% of flops must be gated.
+The macro clock pins take ``clk`` ungated. The macros' read and write enables
+stop their accesses, but not the energy that their models charge on every
+clock edge (see `Power`_). At least 85% of flops must be gated.
 
 
 Memories
@@ -437,8 +438,33 @@ The first estimate is 6,600 um2 of cells and 3,651 um2 of macros. At the
 starting utilization of 54% that needs (6,600 + 3,651) / 0.54, about 19,000 um2
 of core. With width W = 2H the notched area is 2H^2 - (2H/3)(2H/5) =
 26H^2/15, so H is about 105 um, W about 210 um and the notch about 70 x 42 um.
-Trial synthesis replaces these figures (see `Trial synthesis`_), and the
-outline is fixed at RTL freeze. Signals route on M1 to M7.
+Trial synthesis replaced these figures (see `Trial synthesis`_), and the
+outline was then fixed at RTL freeze with the sizes below. The core lies 1.08 um
+inside the die on every edge, the notch's included, and the notch is the same
+size in both.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Die
+     - 211.464 x 106.92 um
+   * - Notch, north-east corner
+     - 69.768 x 41.85 um
+   * - Core
+     - 209.304 x 104.76 um
+   * - Core less notch
+     - 19,006.9 um2
+   * - Utilization over the notched core at floorplan
+     - 53.7% (run 12)
+
+The specification's limits hold the outline with a goal on the sign-off figure
+``die_area_um2``, the die's bounding box with the notch included, of at most
+22,610 um2. Run 12 reports 22,609.7 um2. Its first sign-off ran before the goal
+was added, and a second whole sign-off of the same block under the new limits
+passes the goal (run 12, second sign-off). Signals route on M1 to M7.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -500,37 +526,345 @@ sizes come from the per-unit table of trial synthesis, with room for repair,
 clock and hold buffers.
 
 
+Power
+-----
+
+Run 12 gives the power below at full load, quarter load and idle. The macros'
+figures are estimates, since they rest on the fake macros' typical Liberty.
+
+.. list-table:: Power at TT, run 12 (mW)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Load
+     - Block
+     - Standard cells
+     - Macros
+     - Macros' share
+   * - Full
+     - 110.17
+     - 28.49
+     - 81.68
+     - 74.1%
+   * - Quarter
+     - 89.34
+     - 8.20
+     - 81.14
+     - 90.8%
+   * - Idle
+     - 82.15
+     - 1.18
+     - 80.97
+     - 98.6%
+
+The macros' figure hardly follows the load, because most of it does not
+depend on accesses. The Liberty of both macros gives ``rclk`` and ``wclk``
+(``fakeregfile_128x64``) and ``clk`` (``fakeram_256x128``) a rise and a fall
+energy of 1.345 pJ each, with no ``when`` condition. Every clock edge is
+charged whatever the enables do, 2.69 pJ a cycle on each clock pin, or
+2.96 mW at 1.1 GHz. A bank has two clock pins, so the nine macros draw
+50.3 mW from their clocks in all three runs.
+
+.. list-table:: Macro power, run 12 (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Full
+     - Quarter
+     - Idle
+   * - Clock pins, 8 x 5.92 + 2.96
+     - 50.31
+     - 50.31
+     - 50.31
+   * - Leakage, 9 x 0.129
+     - 1.16
+     - 1.16
+     - 1.16
+   * - Read data nets driven by the macros
+     - 0.71
+     - 0.17
+     - 0.00
+   * - Added by sign-off, 8 x 3.5 + 1.5
+     - 29.50
+     - 29.50
+     - 29.50
+
+Sign-off adds the specification's per-macro figures (3.5 mW for each bank and
+1.5 mW for the kernel table at full rate) to the Liberty power in every run,
+idle included. At idle, therefore, 50.3 mW of the macros' 81.0 mW is their
+clocks running. Gating each macro's clocks in cycles without an access would
+remove that part of the estimate at idle, and at part load the part that falls
+in cycles without an access. The 29.5 mW added by sign-off would stay. The
+design does not gate the macro clocks. Whether a production memory also
+charges every clock edge must be read from its own Liberty. The idle and
+quarter-load targets are ratios of standard-cell power and leave the macros
+out.
+
+
 Power grid
 ----------
 
-The block has one supply pair, VDD and VSS.
+The block has one supply pair, VDD and VSS. ``flow/pdn.tcl`` builds three
+grids with pdngen: a core grid that follows the notched outline, so that no
+strap enters the notch, a grid over each bank, and a grid over the kernel
+table. Straps come in pairs, VSS first and VDD one width plus the spacing
+further on. An offset is measured to the centre of the first VSS strap, from
+the core's south-west corner in the core grid and from the macro's in a macro
+grid. A pitch runs from one strap of a net to the next strap of that net.
 
-.. list-table::
+.. list-table:: Core grid (um)
    :header-rows: 1
-   :widths: 20 80
+   :widths: 10 14 10 12 10 10 34
 
    * - Layer
-     - Use
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Joined to
    * - M1
-     - Standard-cell rails
+     - horizontal
+     - 0.018
+     -
+     - 0.54
+     - 0
+     - M2, along the rail
+   * - M2
+     - horizontal
+     - 0.018
+     -
+     - 0.54
+     - 0
+     - M5, at every crossing
    * - M5
-     - Straps, and straps over each macro that tie its M4 supply pins
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+     - M6
    * - M6
-     - Straps
-   * - M8, M9
-     - Mesh, widened over both bank groups. The M9 straps are the block's
-       supply pins.
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+     - M7, cut pitch 0.078
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 21.6
+     - 2.0
+     - M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.0
+     - M9, cut pitch 0.114
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 21.6
+     - 2.0
+     - Supply pins
 
-No strap enters the notch. Each bank takes 3.5 mW and the kernel table 1.5 mW
-at full rate, 29.5 mW in all, which is about 42 mA at 0.7 V. A group of four
-banks draws 14 mW (20 mA) over about 2,000 um2, several times the block's mean
-density. Fed through a single path, that current would allow only about 1 ohm
-of grid resistance on each rail, so the mesh is made denser over the bank
-groups. The drop is computed with trial-synthesis power before the outline is fixed.
+The M1 and M2 rails follow the 0.27 um cell rows, so each net has a rail every
+0.54 um. The rails join M5 through a stack of V2, V3 and V4 with three, two and
+two cuts. The vias from M6 to M7 and from M8 to M9 are given a cut pitch
+because pdngen's default arrays break the V6 spacing and the M8 to M9 cut
+rules.
+
+.. list-table:: Grid over each bank (um)
+   :header-rows: 1
+   :widths: 10 14 10 12 10 10 34
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Joined to
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 1.08
+     - 0.3
+     - The bank's M4 supply pins, M6
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 4.18
+     - 0.5
+     - M6, cut pitch 0.078, and M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 8.4
+     - 1.0
+     - M9, cut pitch 0.114
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 8.36
+     - 1.0
+     - Supply pins
+
+The bank grid covers the macro and a 1.08 um halo around it and replaces the
+core grid's M7 to M9 over both bank groups. Each bank gets eight M5 pairs
+across its 45 pairs of M4 supply pins, two M7 pairs, four M8 pairs and one M9
+pair. The core grid's M6 straps cross the banks and join the bank grid's M5
+and M7. Over the kernel table, M5 straps of the same width at a 1.08 um pitch
+(offset 0.3) tie its M4 supply pins to the core grid's M6, and the core grid's
+M6 to M9 pass over it.
+
+The block's supply pins are the M9 straps. pdngen makes pins of the core
+grid's straps alone, so ``flow/supply_pins.tcl`` makes every other M9 strap of
+VDD and VSS a pin too, which adds the banks' straps. In run 12 VDD has 22 pin
+shapes and VSS 23, eight of each over the banks. Sign-off holds every pin shape
+at the supply.
 
 Static drop is limited to 3% of 0.7 V, 21 mV, on each rail. The block is flat,
-so the whole 21 mV is its own, measured from its M9 supply pins. The drop in
-the chip grid above those pins is budgeted at chip level.
+so the whole 21 mV is its own, measured from its M9 supply pins. The grid is
+sized for the full-load power of run 12 (see `Power`_), 110.2 mW or 157 mA on
+each rail, with the macros' estimate included.
+
+* The standard cells draw 28.5 mW, 40.7 mA over the 15,355 um2 of core outside
+  the macros, a mean of 2.65 uA/um2. The core grid is sized for twice the mean,
+  J = 5.3 uA/um2, to allow for clustering (run 12's hottest 21.6 um square of
+  cells draws 5.3 uA/um2).
+* A bank draws 9.6 to 9.7 mW, 13.8 mA over its 8.36 x 33.6 um, or 49 uA/um2.
+  The kernel table draws 4.6 mW over 1,404 um2, which is close to J, so the
+  core grid serves it.
+
+Sheet resistances are those of the sign-off drop analysis for ASAP7: M1
+1.268, M2 0.832, M4 0.487, M5 0.463, M6 0.380 and M7 to M9 0.401 ohm/square,
+and per cut V2 and V3 17.2, V4 and V5 11.8, V6 and V7 8.2, and V8 6.3 ohm. A
+strap of width w at pitch p, loaded at J and fed at points L apart, drops
+J p (R / w) L^2 / 8 at its middle, where R is the sheet resistance. A via
+array of n cuts that feeds a p x L patch drops J p L R_cut / n.
+
+.. list-table:: Drop estimate of the core grid at J = 5.3 uA/um2
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - Fed every (um)
+     - Drop (mV)
+   * - M1 and M2 rails, 27.9 ohm/um together
+     - 5.4 (M5)
+     - 0.29
+   * - V2 to V4 stack, 20.2 ohm
+     -
+     - 0.31
+   * - M5
+     - 5.4 (M6)
+     - 0.40
+   * - V5, two cuts
+     -
+     - 0.91
+   * - M6
+     - 21.6 (M7)
+     - 2.20
+   * - V6, 28 cuts
+     -
+     - 0.18
+   * - M7
+     - 21.6 (M8)
+     - 4.92
+   * - V7, 147 cuts
+     -
+     - 0.14
+   * - M8, up to 2.1 um from an M9 strap to its M7 strap
+     -
+     - 1.30
+   * - V8, 196 cuts
+     -
+     - 0.08
+   * - Total
+     -
+     - 10.7 (1.5%)
+
+The sum takes the worst point of every level at once, so it bounds the drop
+from above. The largest term is M7, and with M7 to M9 at one pitch p it is
+J R p^3 / (8 w). At 0.544 um, the widest entry of the M7 width table, a share
+of 7 mV allows p up to 24.3 um, so 21.6 um (four M6 pitches) is used, and at
+twice that pitch the M7 term alone would be 39 mV. M6 spans 21.6 um between M7
+straps, and a 3 mV share allows an M6 pitch of up to 7.4 um at 0.288 um. M5
+sets the span of the rails, and 0.5 mV on the rails allows an M5 pitch of up
+to 7.1 um. Both use 5.4 um, 20 rows, so that M5 and M6 form a square mesh. The
+pairs take 6% of the M5 tracks, 12% of M6 and 8% of M7, which also route
+signals. M8 and M9 are 1.6 um wide, below the 1.805 um at which the kit's
+minimum-cut rule starts, at the M7 pitch, so that each M7 pair lies within
+about 2 um of an M9 pair.
+
+A bank needs a grid of its own. With the core grid alone, a bank would be
+reached by one M7 pair at most, and M6 would carry its 13.8 mA up to 10.8 um
+sideways, about 16 mV on that level alone. Even with M7 straps over the bank,
+M8 at the core pitch would feed them only every 21.6 um, which leaves 8.8 mV on
+M7. The bank grid halves the bank's width for M6, feeds M7 every 8.4 um and
+gives the bank its own M9 pins.
+
+.. list-table:: Drop estimate of the grid over a bank at 13.8 mA
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - Fed every (um)
+     - Drop (mV)
+   * - V4, two cuts at each of 360 crossings with the bank's M4 pins
+     -
+     - 0.23
+   * - M5, 1.08 um pitch
+     - 5.4 (M6)
+     - 0.75
+   * - V5, two cuts at about 50 crossings
+     -
+     - 1.64
+   * - M6
+     - 4.18 (M7)
+     - 0.77
+   * - V6, 28 cuts
+     -
+     - 0.33
+   * - M7, two straps
+     - 8.4 (M8)
+     - 1.34
+   * - V7, 147 cuts
+     -
+     - 0.10
+   * - M8, from the M9 strap to the farther M7 strap (VDD 2.6 um, VSS 3.7 um)
+     -
+     - 1.13 (VDD), 1.60 (VSS)
+   * - Total
+     -
+     - 6.3 (VDD), 6.7 (VSS)
+
+Run 12 measured 8.5 mV (1.22%) on VDD and 8.7 mV (1.24%) on VSS. The worst VDD
+point is a clock buffer above bank 7, under the notch's south edge, and the
+worst VSS point an accumulator flop at the south-east corner of bank 3, next to
+the notch's inner corner. Both lie at the edge of a bank grid, where the core
+grid has no M7 to M9. Run 11, in which the banks' M9 straps were not yet pins,
+fed the banks along M8 from the core's straps and measured 17.4% on VDD and
+12.6% on VSS at bank 3.
+
+Because sign-off holds the M9 pins at the supply, M9's own resistance, 0.401 ohm/square or 0.25 ohm/um for a 1.6 um strap, enters only
+the chip's share of the drop, which is budgeted at chip level. At full load a
+core M9 strap carries about 0.18 mA per um of its length (the block's mean of
+8.3 uA/um2 over 21.6 um), and a bank's M9 strap about 0.5 mA per um. Fed by
+the chip at points s apart, a core strap drops 0.18 mA/um x 0.25 ohm/um x
+s^2 / 8, which is 2.2 mV at s = 20 um and 14 mV at s = 50 um, so the chip
+grid must reach every M9 pin at short intervals along its length.
 
 
 Budgets
@@ -724,7 +1058,7 @@ planned 50,000.
      - 69.768 x 41.85 (die)
    * - Utilization over the notched core
      - 54%
-     - 53.8% at floorplan
+     - 53.8% at floorplan (run 6)
    * - Scan chain length, ``clk`` chains and ``pclk`` chain (flops)
      -
      - to be measured

@@ -113,6 +113,20 @@ The macros' clock leads on extracted parasitics are 22.1 to 83.9 ps at the
 slow corner and 13.5 to 47.6 ps at the fast one (``ktable/table_ram`` 35.0
 and 21.9 ps). ``runs/routed.png`` and ``runs/congestion.png`` are this run's.
 
+Sign-off under the die-area goal
+--------------------------------
+
+The limits gained a goal on ``die_area_um2`` (at most 22,610 um2, the outline's
+bounding box at RTL freeze) after run 12. The same block, with every stage's
+content stamp still matching, was signed off again as a whole at commit 83ddadc
+(``signoff run signoff/kano_grd.toml -j 8``, 21 minutes)::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... die_area_um2=22610 ... setup_slack_ns=0.020308 hold_slack_ns=0.003777 ...
+    SIGNOFF PASS kano_grd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The die is 22,609.7 um2. Every other figure is as in the first sign-off above.
+
 Hold buffers by endpoint
 ------------------------
 
