@@ -840,6 +840,26 @@ def main_reset(folder):
         script.step(WAIT_MAIN_READY)
         script.apb_read(RECORDS, 0)
 
+    script.note("rst_n in mid-traffic with every counter above zero, counters read before the next record")
+    script.record(*probe_record)
+    script.invalid()
+    script.record((13 * CELL, 6 * CELL, 0, 0), script.values())
+    script.flush_and_check()
+    script.counters()
+    assert all(script.model.counters().values()), "a counter is still zero before the reset"
+    for header, values in pool[41:59]:
+        script.record(header, values)
+    script.wait(200)
+    script.step(MAIN_RESET, a=5)
+    script.model.reset()
+    script.step(WAIT_MAIN_READY)
+    script.counters()
+    script.record(*pool[59])
+    script.record(*probe_record)
+    script.counters()
+    script.flush_and_check()
+    script.counters()
+
     script.note("the block works after the resets")
     script.record(*pool[40])
     script.record(*probe_record)
