@@ -185,12 +185,55 @@ switch $step {
         # the abstract once, in the slow corner's session
         if {$corner eq "slow"} {
             write_abstract_lef -bloat_occupied_layers $out/kano_grd.lef.raw
-            set channel [open $out/kano_grd.lef.raw]
-            set text [read $channel]
-            close $channel
+
+            # the notch's keep-outs make every layer look occupied over the whole box, so
+            # each obstruction is cut back to the outline less the notch, which is the
+            # chip's; Pad holds nothing of the block but those keep-outs
+            set die [[ord::get_db_block] getDieArea]
+            set width [ord::dbu_to_microns [$die xMax]]
+            set height [ord::dbu_to_microns [$die yMax]]
+            if {![regexp -line {^export NOTCH_AREA = (.*)$} [read [open flow/config.mk]] -> notch]} {
+                stop "flow/config.mk gives no NOTCH_AREA"
+            }
+            lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+            if {$notch_x1 != $width || $notch_y1 != $height} {
+                stop "the notch $notch is not at the die's north-east corner"
+            }
+            set lines {}
+            set obstruction 0
+            set clock_pin 0
+            foreach line [split [read [open $out/kano_grd.lef.raw]] \n] {
+                if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+                    set clock_pin [expr {$pin in {clk pclk}}]
+                }
+                if {$clock_pin && $line eq "    USE SIGNAL ;"} {
+                    set line "    USE CLOCK ;"
+                }
+                if {$line eq "  OBS"} {
+                    set obstruction 1
+                } elseif {$obstruction && $line eq "  END"} {
+                    set obstruction 0
+                } elseif {$obstruction && [regexp {^    LAYER (\S+) ;$} $line -> layer]} {
+                    continue
+                } elseif {$obstruction && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> x0 y0 x1 y1]} {
+                    if {$x0 != 0 || $y0 != 0 || $x1 != $width || $y1 != $height} {
+                        stop "unexpected obstruction on $layer: $line"
+                    }
+                    if {$layer ne "Pad"} {
+                        lappend lines "    LAYER $layer ;"
+                        lappend lines "     RECT  0 0 $width $notch_y0 ;"
+                        lappend lines "     RECT  0 $notch_y0 $notch_x0 $height ;"
+                    }
+                    continue
+                } elseif {$obstruction} {
+                    stop "unread obstruction line: $line"
+                }
+                lappend lines $line
+            }
             set channel [open $out/kano_grd.lef w]
-            puts $channel "# written by write_abstract_lef in scripts/handoff.tcl (make handoff)"
-            puts -nonewline $channel $text
+            puts $channel "# written by write_abstract_lef in scripts/handoff.tcl (make handoff), its"
+            puts $channel "# obstructions cut back to the outline less the notch"
+            puts -nonewline $channel [join $lines \n]
             close $channel
             file delete $out/kano_grd.lef.raw
             puts "handoff: $out/kano_grd.lef"

@@ -72,6 +72,30 @@ if {[catch {
 }
 puts "readback: $lef and $model link under a one-instance top ([dict size $buses] ports, [llength [$master getMTerms]] pins)"
 
+# nothing of the abstract in the notch, which is the chip's
+if {![regexp -line {^export NOTCH_AREA = (.*)$} [read [open flow/config.mk]] -> notch]} {
+    stop "flow/config.mk gives no NOTCH_AREA"
+}
+lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+set shapes [$master getObstructions]
+foreach term [$master getMTerms] {
+    foreach pin [$term getMPins] {
+        lappend shapes {*}[$pin getGeometry]
+    }
+}
+set inside 0
+foreach box $shapes {
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }] x0 y0 x1 y1
+    if {$x1 > $notch_x0 && $x0 < $notch_x1 && $y1 > $notch_y0 && $y0 < $notch_y1} {
+        incr inside
+    }
+}
+if {$inside} {
+    puts "readback: MISS $inside shapes of $lef in the notch"
+    exit 1
+}
+puts "readback: nothing of $lef in the notch ([llength $shapes] shapes)"
+
 # pin sides from the abstract
 proc side {box width height} {
     lassign $box x0 y0 x1 y1
