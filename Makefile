@@ -50,10 +50,13 @@ signoff-checks: finish handoff
 	failed=""; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(RECORD) || failed="$$failed signoff"; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out build/scan_shift || failed="$$failed scan_shift"; \
+	mkdir -p $(HANDOFF)/reports; \
 	for corner in slow typical fast; do \
 	    CLOCK_REPORT_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    CLOCK_REPORT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl || failed="$$failed clock_report_$$corner"; \
+	    openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(HANDOFF)/reports/clock_$$corner.txt \
+	    || failed="$$failed clock_report_$$corner"; \
+	    cat $(HANDOFF)/reports/clock_$$corner.txt; \
 	done; \
 	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/gated_share.py $(FLOW_RESULTS)/6_final.odb || failed="$$failed gated_share"; \
 	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/slvt_share.py $(FLOW_RESULTS)/6_final.odb || failed="$$failed slvt_share"; \
@@ -65,7 +68,16 @@ signoff-checks: finish handoff
 	    || failed="$$failed power_$$load"; \
 	done; \
 	$(PYTHON) scripts/power_ratios.py build/signoff/power_full/report.json \
-	    build/signoff/power_quarter/report.json build/signoff/power_idle/report.json || failed="$$failed power_ratios"; \
+	    build/signoff/power_quarter/report.json build/signoff/power_idle/report.json \
+	    > $(HANDOFF)/reports/power.txt || failed="$$failed power_ratios"; \
+	cat $(HANDOFF)/reports/power.txt; \
+	for load in full quarter idle; do \
+	    cp build/signoff/power_$$load/power/instances.tsv $(HANDOFF)/reports/power_instances_$$load.tsv || failed="$$failed power_report_$$load"; \
+	done; \
+	for mode in func shift; do for corner in SS TT FF; do for check in setup hold; do \
+	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/reports/$${check}_$${mode}_$$corner.rpt \
+	    || failed="$$failed timing_report_$${mode}_$$corner"; \
+	done; done; done; \
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.odb runs/routed.png; \
 	$(PYTHON) scripts/congestion_picture.py $(FLOW_RESULTS)/route.guide runs/congestion.png || failed="$$failed congestion_picture"; \
 	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi

@@ -23,7 +23,7 @@ def cell_power(label, path):
     if status != "pass":
         print(f"power_ratios: the {label} power run in {path} did not pass ({status})")
         sys.exit(2)
-    print(f"power_ratios: {label} {total:.3f} mW, macros {macros:.3f} mW, cells {total - macros:.3f} mW ({path})")
+    print(f"power_ratios: {label} {total:.3f} mW, macros {macros:.3f} mW (estimate), cells {total - macros:.3f} mW ({path})")
     return total - macros
 
 
