@@ -50,16 +50,24 @@ proc write_port_slacks {file} {
     close $channel
 }
 
+# as sign-off reads them: parasitics before the constraints, so that the register
+# nearest the mean arrival is chosen on extracted delays, and again after, since the
+# timer keeps the reduced nets that the constraints' arrival queries built
+proc read_parasitics {} {
+    if {$::spef ne ""} {
+        read_spef $::spef
+    }
+}
+
 set standalone $out/${mode}_$process.sdc
 set slacks $out/port_slack_${mode}_$process.tsv
 
 switch $step {
     constraints {
         # the project's constraints, with port budgets against the mean clock arrival
+        read_parasitics
         read_sdc constraints/$mode.sdc
-        if {$spef ne ""} {
-            read_spef $spef
-        }
+        read_parasitics
         report_checks -path_delay max -format end > /dev/null
 
         # the same budgets as numbers, with this corner's late (max) or early (min) clock
@@ -131,10 +139,9 @@ switch $step {
 
     check {
         # the stand-alone constraints must give every port the slack that the project's give
+        read_parasitics
         read_sdc $standalone
-        if {$spef ne ""} {
-            read_spef $spef
-        }
+        read_parasitics
         write_port_slacks $out/port_slack_${mode}_${process}_standalone.tsv
         set expected [split [string trim [read [open $slacks]]] \n]
         set found [split [string trim [read [open $out/port_slack_${mode}_${process}_standalone.tsv]]] \n]
@@ -165,8 +172,8 @@ switch $step {
         set channel [open $model_sdc w]
         puts $channel [regsub -all -line {^set_driving_cell .*$} $text {}]
         close $channel
+        read_parasitics
         read_sdc $model_sdc
-        read_spef $spef
 
         set name kano_grd_$process
         write_timing_model -library_name $name -cell_name kano_grd $out/$name.lib
