@@ -97,6 +97,16 @@ handoff: finish
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	cat $(HANDOFF)/handoff_slow.txt $(HANDOFF)/handoff_typical.txt $(HANDOFF)/handoff_fast.txt; \
 	[ $$failed -eq 0 ]
+	# read back once every corner is written, since the slow session writes the abstract
+	pids=""; \
+	for corner in slow typical fast; do \
+	    READBACK_VIEWS=$(HANDOFF) READBACK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads 2 scripts/handoff_readback.tcl > $(HANDOFF)/logs/readback_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in slow typical fast; do grep -A 30 '^readback' $(HANDOFF)/logs/readback_$$corner.log; done; \
+	[ $$failed -eq 0 ]
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/kano_grd.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/kano_grd.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/kano_grd.spef

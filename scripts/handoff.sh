@@ -25,9 +25,3 @@ done
 
 # the timing model, and the abstract in the slow session
 session model HANDOFF_MODE=func HANDOFF_STEP=model
-
-# the views read back under a one-instance top
-READBACK_VIEWS="$out" READBACK_CORNER="$corner" FLOW_HOME="$FLOW_HOME" \
-    openroad -no_init -exit -threads "$threads" scripts/handoff_readback.tcl > "$logs/readback_$corner.log" 2>&1 \
-    || { tail -20 "$logs/readback_$corner.log"; echo "handoff: readback at $corner failed"; exit 1; }
-grep -A 30 '^readback' "$logs/readback_$corner.log"
