@@ -144,3 +144,13 @@ on, WNS, TNS and hold are sign-off's, on extracted parasitics at every corner
      - 0 (router and sign-off)
      - 6,985.0 (sign-off cell area)
      - `12-signed-off.rst <12-signed-off.rst>`_
+   * - 13
+     - 5cb3eb3
+     - release 1.0: clean rebuild, hand-off views, SIGNOFF PASS at the release bars
+     - +20.3 (sign-off, SS)
+     - 0
+     - +3.8 ps at FF
+     - 0
+     - 0 (router and sign-off)
+     - 6,985.0 (sign-off cell area)
+     - `13-release.rst <13-release.rst>`_
