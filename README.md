@@ -160,7 +160,9 @@ Open items
   `kano_row.sv` (D4), the fetched-kernel connections of two instances in
   `kano_grd.sv` (D2), the
   case builders in `tests/cases/gen_cases.py` (D1) and the set-up of the
-  small test benches (D3, D7, D8). The RTL ones would be RTL changes after
+  small test benches (D3, D7, D8), and the database set-up that
+  `scripts/hold_account.py` shares with the gated and SLVT share scripts,
+  which the tool marks as boilerplate. The RTL ones would be RTL changes after
   freeze, which need a reason from a report, a review or a failing test.
 - The unit region guides (review finding R10) are computed from the per-unit
   area table and measured after placement, but not enforced: OpenROAD's global
