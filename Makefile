@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests function early measure-faults signoff signoff-checks handoff
+.PHONY: ci model-test cases-check own-tests function early measure-faults signoff signoff-checks handoff readback-fault
 
 # the checks run on every landing
 ci: model-test cases-check own-tests function check-floorplan measure-faults early
@@ -49,6 +49,7 @@ signoff:
 signoff-checks: finish handoff
 	failed=""; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(RECORD) || failed="$$failed signoff"; \
+	$(MAKE) readback-fault || failed="$$failed readback_fault"; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out build/scan_shift || failed="$$failed scan_shift"; \
 	mkdir -p $(HANDOFF)/reports; \
 	for corner in slow typical fast; do \
@@ -97,7 +98,17 @@ handoff: finish
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	cat $(HANDOFF)/handoff_slow.txt $(HANDOFF)/handoff_typical.txt $(HANDOFF)/handoff_fast.txt; \
 	[ $$failed -eq 0 ]
-	# read back once every corner is written, since the slow session writes the abstract
+	# the models moved to flat timing and read back once every corner is written, since
+	# the slow session writes the abstract
+	pids=""; \
+	for corner in slow typical fast; do \
+	    HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_STEP=shift FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads 2 scripts/handoff.tcl > $(HANDOFF)/logs/shift_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in slow typical fast; do grep '^handoff' $(HANDOFF)/logs/shift_$$corner.log; done; \
+	[ $$failed -eq 0 ]
 	pids=""; \
 	for corner in slow typical fast; do \
 	    READBACK_VIEWS=$(HANDOFF) READBACK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
@@ -105,9 +116,33 @@ handoff: finish
 	    pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for corner in slow typical fast; do grep -A 30 '^readback' $(HANDOFF)/logs/readback_$$corner.log; done; \
+	for corner in slow typical fast; do sed -n '/^readback/,$$p' $(HANDOFF)/logs/readback_$$corner.log; done; \
 	[ $$failed -eq 0 ]
+	rm -f $(HANDOFF)/*.raw.lib
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/kano_grd.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/kano_grd.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/kano_grd.spef
 	ls -l $(HANDOFF)
+
+# the read-back must report a miss on release 1.0's models, which left the block's
+# derates out of their arcs (one library each, read as late and early)
+OPTIMISTIC_MODELS = 5cb3eb3
+readback-fault:
+	rm -rf build/readback_fault
+	mkdir -p build/readback_fault
+	failed=""; \
+	for corner in slow:SS typical:TT fast:FF; do \
+	    name=$${corner%:*}; process=$${corner#*:}; \
+	    git show $(OPTIMISTIC_MODELS):views/kano_grd_$$process.lib > build/readback_fault/late_$$process.lib || exit 1; \
+	    sed 's/^library (kano_grd_$$process)/library (kano_grd_$${process}_early)/' build/readback_fault/late_$$process.lib \
+	        > build/readback_fault/early_$$process.lib; \
+	    READBACK_VIEWS=$(HANDOFF) READBACK_CORNER=$$name READBACK_OUT=build/readback_fault \
+	    READBACK_LATE=build/readback_fault/late_$$process.lib READBACK_EARLY=build/readback_fault/early_$$process.lib \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2 scripts/handoff_readback.tcl \
+	        > build/readback_fault/readback_$$name.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^readback: (MISS|$$process)' build/readback_fault/readback_$$name.log | tail -4; \
+	    if [ $$status -eq 1 ]; then echo "readback-fault: $$process models of $(OPTIMISTIC_MODELS) missed, as they must"; \
+	    else echo "readback-fault: FAIL $$process read-back exited $$status on $(OPTIMISTIC_MODELS)'s models (1 wanted)"; failed="$$failed $$process"; fi; \
+	done; \
+	[ -z "$$failed" ]

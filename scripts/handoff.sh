@@ -17,11 +17,11 @@ session() {
     grep '^handoff' "$logs/${label}_$corner.log"
 }
 
-# stand-alone constraints by mode, each held to the project's port slacks
-for mode in func shift; do
-    session constraints_$mode HANDOFF_MODE=$mode HANDOFF_STEP=constraints
-    session check_$mode HANDOFF_MODE=$mode HANDOFF_STEP=check
-done
-
-# the timing model, and the abstract in the slow session
+# stand-alone constraints by mode, each held to the project's port slacks; the raw
+# timing model (and the abstract in the slow session) comes between, so that the func
+# check also gives the flat figure of each of its arcs
+session constraints_func HANDOFF_MODE=func HANDOFF_STEP=constraints
 session model HANDOFF_MODE=func HANDOFF_STEP=model
+session check_func HANDOFF_MODE=func HANDOFF_STEP=check
+session constraints_shift HANDOFF_MODE=shift HANDOFF_STEP=constraints
+session check_shift HANDOFF_MODE=shift HANDOFF_STEP=check

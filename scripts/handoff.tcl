@@ -12,7 +12,11 @@ proc stop {message} {
 set results [expr {[info exists ::env(HANDOFF_RESULTS)] ? $::env(HANDOFF_RESULTS) : ""}]
 set database [expr {[info exists ::env(HANDOFF_DATABASE)] ? $::env(HANDOFF_DATABASE) : "$results/6_final.odb"}]
 set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$results/6_final.spef"}]
-foreach file [list $database constraints/$mode.sdc {*}[expr {$spef eq "" ? "" : $spef}]] {
+if {$step eq "shift"} {
+    set database ""
+    set spef ""
+}
+foreach file [list {*}$database constraints/$mode.sdc {*}$spef] {
     if {![file isfile $file]} {
         stop "cannot read $file"
     }
@@ -24,7 +28,9 @@ if {[catch {read_corner_libraries $corner} process]} {
     stop $process
 }
 file mkdir $out
-read_db $database
+if {$database ne ""} {
+    read_db $database
+}
 set ::clock_tree_built 1
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -57,6 +63,137 @@ proc read_parasitics {} {
     if {$::spef ne ""} {
         read_spef $::spef
     }
+}
+
+# the model's arcs as {pin clock kind edge}, kind setup, hold or output
+proc model_arcs {library} {
+    set arcs {}
+    set pin ""
+    set clock ""
+    set kind ""
+    foreach line [split [read [open $library]] \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set kind ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set clock ""
+            set kind ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> clock]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            switch $type {
+                setup_rising { set kind setup }
+                hold_rising { set kind hold }
+                rising_edge { set kind output }
+                min_clock_tree_path - max_clock_tree_path { set kind "" }
+                default { stop "$library: no rule for timing_type $type at $pin" }
+            }
+            if {$kind ne ""} {
+                if {$clock eq ""} {
+                    stop "$library: $pin has a $type arc without a related pin"
+                }
+                foreach edge {rise fall} {
+                    dict set arcs [list $pin $clock $kind $edge] 1
+                }
+            }
+        }
+    }
+    if {![dict size $arcs]} {
+        stop "$library has no arcs"
+    }
+    return $arcs
+}
+
+# each arc's late and early figure: the arrival at an output, and the negative slack
+# of the worst check from an input, which moves as its requirement
+proc arc_figures {arcs} {
+    set figures {}
+    foreach key [dict keys $arcs] {
+        lassign $key pin clock kind edge
+        set port [get_ports $pin]
+        set row {}
+        foreach delay {max min} {
+            if {$kind eq "output"} {
+                set path [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $delay -group_path_count 1]
+            } else {
+                set path [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
+            }
+            if {![llength $path]} {
+                lappend row none
+            } elseif {$kind eq "output"} {
+                lappend row [get_property [lindex [get_property $path points] end] arrival]
+            } else {
+                lappend row [expr {-[get_property $path slack]}]
+            }
+        }
+        dict set figures $key $row
+    }
+    return $figures
+}
+
+proc write_figures {file figures} {
+    set channel [open $file w]
+    dict for {key row} $figures {
+        puts $channel [join [concat $key $row] \t]
+    }
+    close $channel
+}
+
+proc read_figures {file} {
+    set figures {}
+    foreach line [split [string trim [read [open $file]]] \n] {
+        set fields [split $line \t]
+        dict set figures [lrange $fields 0 3] [lrange $fields 4 5]
+    }
+    return $figures
+}
+
+# a copy of the model with each arc's tables moved by its shift, late or early
+proc shift_model {raw library name shifts side note} {
+    set column [expr {$side eq "late" ? 0 : 1}]
+    set lines {}
+    set pin ""
+    set clock ""
+    set kind ""
+    set edge ""
+    set moved 0
+    foreach line [split [read [open $raw]] \n] {
+        if {[regexp {^library \(\S+\) \{$} $line]} {
+            set line "library ($name) \{"
+        } elseif {[regexp {^\s*comment\s*: "";} $line]} {
+            set line "  comment : \"$note\";"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set kind ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set kind ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> clock]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            set kind [dict get {setup_rising setup hold_rising hold rising_edge output min_clock_tree_path "" max_clock_tree_path ""} $type]
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge] || [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set edge ""
+        } elseif {[regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers] && $kind ne "" && $edge ne ""} {
+            set key [list $pin $clock $kind $edge]
+            if {![dict exists $shifts $key]} {
+                stop "$raw: no shift for $key"
+            }
+            set shift [lindex [dict get $shifts $key] $column]
+            set values [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $shift}] }]
+            set line "${indent}values(\"[join $values ,]\");"
+            set edge ""
+            incr moved
+        } elseif {[string match {*values(*} $line] && $kind ne "" && $edge ne ""} {
+            stop "$raw: unread table line $line"
+        }
+        lappend lines $line
+    }
+    if {$moved != [dict size $shifts]} {
+        stop "$raw: $moved tables moved for [dict size $shifts] arcs"
+    }
+    if {![string match "*comment : \"$note\"*" [join $lines \n]]} {
+        stop "$raw has no comment line"
+    }
+    set channel [open $library w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
 }
 
 set standalone $out/${mode}_$process.sdc
@@ -162,6 +299,13 @@ switch $step {
             exit 1
         }
         puts "handoff: $standalone gives every port the same slack ([llength $found] ports)"
+
+        # the block's own figure for each arc of the raw model, as the models must give
+        # it; the shift step stops without these figures
+        if {$mode eq "func" && [file isfile $out/kano_grd_$process.raw.lib]} {
+            write_figures $out/flat_arcs_$process.tsv [arc_figures [model_arcs $out/kano_grd_$process.raw.lib]]
+            puts "handoff: $out/flat_arcs_$process.tsv"
+        }
     }
 
     model {
@@ -174,20 +318,10 @@ switch $step {
         close $channel
         read_parasitics
         read_sdc $model_sdc
+        read_parasitics
 
-        set name kano_grd_$process
-        write_timing_model -library_name $name -cell_name kano_grd $out/$name.lib
-        set channel [open $out/$name.lib]
-        set text [read $channel]
-        close $channel
-        set note "written by write_timing_model in scripts/handoff.tcl (make handoff), func mode"
-        if {![regsub {comment\s*: "";} $text "comment : \"$note\";" text]} {
-            stop "$out/$name.lib has no comment line"
-        }
-        set channel [open $out/$name.lib w]
-        puts -nonewline $channel $text
-        close $channel
-        puts "handoff: $out/$name.lib"
+        write_timing_model -library_name kano_grd_$process -cell_name kano_grd $out/kano_grd_$process.raw.lib
+        puts "handoff: $out/kano_grd_$process.raw.lib"
 
         # the abstract once, in the slow corner's session
         if {$corner eq "slow"} {
@@ -244,6 +378,73 @@ switch $step {
             close $channel
             file delete $out/kano_grd.lef.raw
             puts "handoff: $out/kano_grd.lef"
+        }
+    }
+
+    shift {
+        # write_timing_model leaves the derates out of every arc, and a top cannot put
+        # them back into a check arc, which is a late path less an early one inside the
+        # block; one table also serves an output's late and early arrival. Each arc is
+        # therefore moved, in a late and an early copy, by the block's flat figure less
+        # the raw model's, both timed under the hand-off constraints
+        set raw $out/kano_grd_$process.raw.lib
+        set raw_early $out/kano_grd_${process}_early.raw.lib
+        foreach file [list $raw $out/kano_grd.lef $out/flat_arcs_$process.tsv] {
+            if {![file isfile $file]} {
+                stop "cannot read $file"
+            }
+        }
+        set channel [open $raw_early w]
+        puts -nonewline $channel [regsub -line {^library \(\S+\) \{$} [read [open $raw]] "library (kano_grd_${process}_raw_early) \{"]
+        close $channel
+        source [file join [file dirname [info script]] one_instance_top.tcl]
+        if {[catch {link_one_instance_top $out/kano_grd.lef $raw $raw_early $out/shift_top_$process.v} message]} {
+            stop $message
+        }
+        read_sdc $standalone
+        set_timing_derate -early -cell_delay 1.0 [get_lib_cells */kano_grd]
+        set_timing_derate -late -cell_delay 1.0 [get_lib_cells */kano_grd]
+        set arcs [model_arcs $raw]
+        set model [arc_figures $arcs]
+        set flat [read_figures $out/flat_arcs_$process.tsv]
+
+        set channel [open $out/arc_shift_$process.tsv w]
+        puts $channel [join {pin clock arc edge flat_late_ps flat_early_ps model_late_ps model_early_ps late_shift_ps early_shift_ps} \t]
+        set shifts {}
+        foreach key [lsort [dict keys $arcs]] {
+            if {![dict exists $flat $key]} {
+                stop "$out/flat_arcs_$process.tsv has no figure for $key"
+            }
+            lassign [dict get $flat $key] flat_late flat_early
+            lassign [dict get $model $key] model_late model_early
+            set kind [lindex $key 2]
+            set late_shift 0.0
+            set early_shift 0.0
+            if {$flat_late ne "none" && $model_late ne "none"} {
+                set late_shift [expr {$flat_late - $model_late}]
+            }
+            if {$flat_early ne "none" && $model_early ne "none"} {
+                set early_shift [expr {$flat_early - $model_early}]
+            }
+            # a check arc is one table in both copies: setup moves with the late
+            # figure, hold with the early one
+            switch $kind {
+                setup { set early_shift $late_shift }
+                hold { set late_shift $early_shift }
+            }
+            dict set shifts $key [list $late_shift $early_shift]
+            set row $key
+            foreach value [list $flat_late $flat_early $model_late $model_early $late_shift $early_shift] {
+                lappend row [expr {$value eq "none" ? $value : [format %.2f $value]}]
+            }
+            puts $channel [join $row \t]
+        }
+        close $channel
+
+        foreach side {late early} {
+            set note "func mode, $side model: write_timing_model's arcs, each moved to the routed block's derated flat figure under the hand-off constraints (scripts/handoff.tcl, make handoff); the derates are in the arcs, so a top must not derate this cell"
+            shift_model $raw $out/kano_grd_${process}_$side.lib kano_grd_${process}_$side $shifts $side $note
+            puts "handoff: $out/kano_grd_${process}_$side.lib"
         }
     }
 

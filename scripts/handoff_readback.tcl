@@ -11,66 +11,25 @@ if {[catch {read_corner_libraries $corner} process]} {
     stop $process
 }
 set lef $views/kano_grd.lef
-set model $views/kano_grd_$process.lib
+set late [expr {[info exists ::env(READBACK_LATE)] ? $::env(READBACK_LATE) : "$views/kano_grd_${process}_late.lib"}]
+set early [expr {[info exists ::env(READBACK_EARLY)] ? $::env(READBACK_EARLY) : "$views/kano_grd_${process}_early.lib"}]
 set constraints $views/func_$process.sdc
+set reports [expr {[info exists ::env(READBACK_OUT)] ? $::env(READBACK_OUT) : "$views/readback"}]
 set flat $views/port_slack_func_$process.tsv
-foreach file [list $lef $model $constraints $flat] {
+foreach file [list $lef $late $early $constraints $flat] {
     if {![file isfile $file]} {
         stop "cannot read $file"
     }
 }
 
-# the abstract and the model
-if {[catch {
-    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-    read_lef $lef
-    read_liberty $model
-} message]} {
-    stop "$message"
+source [file join [file dirname [info script]] one_instance_top.tcl]
+if {[catch {link_one_instance_top $lef $late $early $reports/kano_grd_top_$process.v} buses]} {
+    stop $buses
 }
 set master [[ord::get_db] findMaster kano_grd]
-if {$master eq "NULL"} {
-    stop "$lef has no macro kano_grd"
-}
-
-# a one-instance top with the block's ports, buses whole
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
-set buses {}
-foreach term [$master getMTerms] {
-    if {[$term getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$term getName]
-    set bit -1
-    regexp {^(\w+)\[(\d+)\]$} $name -> name bit
-    dict set buses $name direction [string tolower [$term getIoType]]
-    dict set buses $name bits [concat [expr {[dict exists $buses $name bits] ? [dict get $buses $name bits] : ""}] $bit]
-    dict set buses $name terms [concat [expr {[dict exists $buses $name terms] ? [dict get $buses $name terms] : ""}] $term]
-}
-set declarations {}
-set connections {}
-dict for {name bus} $buses {
-    set bits [dict get $bus bits]
-    set range [expr {[lindex $bits 0] < 0 ? "" : "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "}]
-    lappend declarations "    [dict get $bus direction] $range$name;"
-    lappend connections ".$name\($name\)"
-}
-file mkdir $views/readback
-set top $views/readback/kano_grd_top_$process.v
-set channel [open $top w]
-puts $channel "module kano_grd_top ([join [dict keys $buses] {, }]);"
-puts $channel [join $declarations \n]
-puts $channel "    kano_grd block ([join $connections {, }]);"
-puts $channel "endmodule"
-close $channel
-if {[catch {
-    read_verilog $top
-    link_design kano_grd_top
-} message]} {
-    stop "$top does not link: $message"
-}
-puts "readback: $lef and $model link under a one-instance top ([dict size $buses] ports, [llength [$master getMTerms]] pins)"
+puts "readback: $lef, $late and $early link under a one-instance top ([dict size $buses] ports, [llength [$master getMTerms]] pins)"
 
 # nothing of the abstract in the notch, which is the chip's
 if {![regexp -line {^export NOTCH_AREA = (.*)$} [read [open flow/config.mk]] -> notch]} {
@@ -130,12 +89,14 @@ dict for {name bus} $buses {
         [tcl::mathfunc::min {*}$span] [tcl::mathfunc::max {*}$span]]
 }
 
-# slack of each port under the hand-off constraints, the model in the place of the
-# block and derated as any other cell
+# slack of each port under the hand-off constraints, the late model for setup and the
+# early one for hold; their arcs hold the block's derates, so the cell is not derated again
 set ::clock_tree_built 1
 if {[catch {read_sdc $constraints} message]} {
     stop "$constraints: $message"
 }
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */kano_grd]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */kano_grd]
 proc worst {port delay} {
     set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     set path [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
@@ -202,7 +163,7 @@ proc extreme {values pick} {
     if {![llength $values]} { return none }
     return [format %.1f [tcl::mathfunc::$pick {*}$values]]
 }
-set report $views/readback/arcs_$process.tsv
+set report $reports/arcs_$process.tsv
 set channel [open $report w]
 puts $channel [join {port bits direction clock side layer span_um arc_late_ps arc_early_ps model_setup_ps model_hold_ps flat_setup_ps flat_hold_ps} \t]
 set missing 0
@@ -245,3 +206,61 @@ if {$missing} {
 }
 puts "readback: $report"
 puts [read [open $report]]
+
+# the model must never give more slack than the block timed flat, bit by bit
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    if {!$count} { return none }
+    return [expr {$count % 2 ? [lindex $values [expr {$count / 2}]] : ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
+}
+set report $reports/ports_$process.tsv
+set channel [open $report w]
+puts $channel [join {port model_setup_ps flat_setup_ps model_hold_ps flat_hold_ps} \t]
+set optimistic 0
+set margins {setup {} hold {}}
+set wide {}
+foreach name [lsort -dictionary [dict keys $flat_slacks]] {
+    if {![dict exists $slacks $name]} {
+        continue
+    }
+    lassign [dict get $slacks $name] max min
+    set model [list [lindex $max 0] [lindex $min 0]]
+    set row [list $name]
+    foreach check {setup hold} model_slack $model flat_slack [dict get $flat_slacks $name] {
+        lappend row [expr {$model_slack eq "none" ? $model_slack : [format %.2f $model_slack]}] $flat_slack
+        if {$flat_slack eq "none"} {
+            continue
+        }
+        if {$model_slack eq "none"} {
+            puts "readback: MISS $name has no $check check in the model, flat slack $flat_slack ps"
+            incr optimistic
+            continue
+        }
+        set margin [expr {$flat_slack - $model_slack}]
+        if {$margin < -0.5} {
+            puts [format "readback: MISS %s %s slack %.2f ps in the model against %.2f ps flat" $name $check $model_slack $flat_slack]
+            incr optimistic
+        }
+        dict lappend margins $check $margin
+        if {$margin > 10.0} {
+            lappend wide [format "%s %s %.1f" $name $check $margin]
+        }
+    }
+    puts $channel [join $row \t]
+}
+close $channel
+foreach check {setup hold} {
+    set values [dict get $margins $check]
+    if {![llength $values]} {
+        stop "no port has a flat $check slack"
+    }
+    puts [format "readback: %s %s, model below flat by %.1f ps at most, %.1f ps typical (median), %.1f ps at least, over %d ports" \
+        $process $check [tcl::mathfunc::max {*}$values] [median $values] [tcl::mathfunc::min {*}$values] [llength $values]]
+}
+puts "readback: [llength $wide] port checks more than 10 ps below flat[expr {[llength $wide] ? ": [join [lrange $wide 0 19] {, }]" : ""}]"
+if {$optimistic} {
+    puts "readback: MISS $optimistic port checks give more slack in the model than flat (0.5 ps allowed)"
+    exit 1
+}
+puts "readback: no port gives more slack in the model than flat, beyond 0.5 ps ($report)"
