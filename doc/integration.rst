@@ -7,13 +7,14 @@ records on its west edge, streams flushes out of its east edge below a notch
 in its north-east corner, and has APB, scan, clocks and resets on its south
 edge. Figures in this document are from run 13 (commit 5cb3eb3, release 1.0),
 a clean rebuild whose routed block passes sign-off in both modes (``func`` and
-``shift``) at SS, TT and FF.
+``shift``) at SS, TT and FF. Run 14 (commit b10a13e, release 1.0.1) rebuilt
+the same block exactly, and the timing models and interface arcs are its own.
 The function at the ports is specified in the interface document.
 
 ``make handoff`` writes the views below from the routed database, and
 ``make signoff`` adds sign-off's worst paths for each mode and corner, the
 clock reports and the power figures (``build/handoff/reports``). The
-abstract and the three timing models are also kept in ``views/``, and sign-off
+abstract and the six timing models are also kept in ``views/``, and sign-off
 compares them with the ones that ``make handoff`` writes.
 
 .. list-table:: Hand-off views
@@ -36,8 +37,8 @@ compares them with the ones that ``make handoff`` writes.
      - ``kano_grd.spef``
      - Extracted from the final database
    * - Timing models
-     - ``kano_grd_SS.lib``, ``kano_grd_TT.lib``, ``kano_grd_FF.lib``
-     - One per corner, from ``write_timing_model`` (see `Timing models`_)
+     - ``kano_grd_SS_late.lib`` to ``kano_grd_FF_early.lib``
+     - A late and an early model for each corner (see `Timing models`_)
    * - Constraints
      - ``func_SS.sdc`` to ``shift_FF.sdc``
      - One file for each mode and corner, with every port delay as a number
@@ -644,24 +645,67 @@ netlist, with the inversion as in the table. No test patterns exist.
 Timing models
 -------------
 
-``make handoff`` writes one Liberty model of the block for each corner, SS
-(0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with OpenROAD's
-``write_timing_model``. Each corner is written in an OpenROAD session of its
-own, so that no model takes a delay from another corner. A model is made from
-the routed database, its extracted parasitics and the ``func`` constraints,
-with clocks propagated from the pins and no source latency. The ports' driving
-cell is left out of those constraints, because the chip times its own drivers
-into the model's input pins.
+``make handoff`` writes two Liberty models of the block for each corner, SS
+(0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C): a late model
+(``kano_grd_SS_late.lib``) for setup and an early model
+(``kano_grd_SS_early.lib``) for hold. OpenSTA reads them as a pair with
+``read_liberty -max`` and ``read_liberty -min``. They describe ``func``. Each
+corner is written in OpenROAD sessions of its own, so that no model takes a
+delay from another corner.
 
-Run 13's models have the following limits:
+The block's on-chip variation is already in the models' arcs, so the chip
+must not derate the block's cell again::
+
+    read_liberty -max kano_grd_SS_late.lib
+    read_liberty -min kano_grd_SS_early.lib
+    set_timing_derate -early -cell_delay 1.0 [get_lib_cells */kano_grd]
+    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */kano_grd]
+
+A top that derates the cell anyway stays safe: the output arcs then grow
+later in the late model and earlier in the early one, and the input checks
+are not derated.
+
+The models are made in three steps. ``write_timing_model`` writes a raw
+model from the routed database, its extracted parasitics and the ``func``
+constraints with numeric port delays, without the ports' driving cells, since
+these would otherwise be counted into every arc. The block is then timed
+flat with the hand-off constraints of that corner, and for each arc of the
+raw model (port, clock, edge) the worst late and early figure is taken: the
+arrival at an output, and the slack of the worst setup or hold check from an
+input. The raw model is timed the same way under a top that holds one
+instance of it. Each arc's tables are then moved by the difference, the
+output arcs to the late figure in the late model and to the early figure in
+the early one, and the setup and hold checks to their own figures in both.
+The slopes of the output tables against load remain those that
+``write_timing_model`` gives.
+
+The raw model is moved for three reasons, found on a rebuild of release 1.0
+(commit 556ed4c, whose flow equals run 13's):
+
+* ``write_timing_model`` leaves the constraints' derates out of its arcs. Its
+  model is the same file with the derates set or removed. An input's setup
+  check is a late data path less an early clock path inside the block, so a
+  derate on the top's side cannot restore it. At SS the setup checks move by
+  9.1 to 46.5 ps, and the hold checks by 9.1 to 25.9 ps.
+* A Liberty arc has one table for the late and the early arrival at an
+  output. At SS the flat late and early arrival at ``m_axis_tvalid`` differ
+  by 85 ps (594.5 and 509.2 ps, rising, derated), and the raw model gives
+  572.2 and 571.0 ps under the same constraints. The output arcs move by 0
+  to 38.8 ps in the late models and by -16.9 to -48.2 ps in the early ones
+  at SS. The difference of the raw late arrival from the underated flat one
+  was not traced to its parts.
+
+The models have these limits:
 
 * They describe ``func`` alone. No model was written for ``shift``.
+* They equal flat timing at the hand-off constraints' drivers and loads
+  (``BUFx4_ASAP7_75t_L`` on every input, 4 to 10 fF on the outputs). A chip
+  with other drivers gets the raw model's slopes against output load, and
+  input checks that do not vary with the input's slew.
 * The SRAM macros' Liberty views are typical only, so at SS and FF the macros
   keep their typical delays. The constraints derate the macros by 10% early
   and late, twice the cells' 5%, and every arc that passes through a macro is
   an estimate.
-* They give more slack at the ports than flat timing does, by up to 47 ps of
-  setup and 25 ps of hold (see `Interface arcs`_).
 * No chip top has read them. ``make handoff`` reads them back, with the
   abstract, only under a top that holds the block alone.
 
@@ -669,14 +713,17 @@ Run 13's models have the following limits:
 Interface arcs
 --------------
 
-``make handoff`` reads the abstract and each model back into OpenROAD under a
-top that holds one instance of the block, links them, and times every port
-with the hand-off constraints of the same corner, the model derated as any
-other cell (``build/handoff/readback/arcs_*.tsv``). It fails if a view cannot
-be read or linked, or if any shape of the abstract lies in the notch. The
-tables give, for each port group, the model's arcs and the worst slack that
-the model gives, beside the worst slack of the routed block timed flat with
-the same constraints and its extracted parasitics, as sign-off times it.
+``make handoff`` reads the abstract and each pair of models back into
+OpenROAD under a top that holds one instance of the block, links them, and
+times every port with the hand-off constraints of the same corner, the cell
+not derated (``build/handoff/readback``). It fails if a view cannot be read
+or linked, if any shape of the abstract lies in the notch, or if any port's
+setup or hold slack through the models exceeds its flat slack by more than
+0.5 ps. ``make readback-fault`` runs the same read-back on release 1.0's
+models and requires it to fail. The tables give, for each port group, the
+models' arcs and the worst slack that they give, beside the worst slack of
+the routed block timed flat with the same constraints and its extracted
+parasitics, as sign-off times it.
 
 For an input, the late arc is the setup time and the early arc the hold time
 that the pin asks of its data, counted from the clock's edge at the top's
@@ -690,90 +737,87 @@ every table is in ``func``.
    :header: "Port", "Bits", "Clock", "Arc, late", "Arc, early", "Setup, model", "Setup, flat", "Hold, model", "Hold, flat"
    :widths: 20 8 10 10 10 10 10 10 10
 
-   "``apb_paddr``", "12", "pclk", "538.0", "-13.7", "1627.6", "1585.6", "123.4", "107.4"
-   "``apb_penable``", "1", "pclk", "642.5", "-37.9", "1523.1", "1476.6", "189.4", "169.7"
-   "``apb_prdata``", "32", "pclk", "377.8", "257.5", "2156.7", "2150.2", "90.0", "85.8"
-   "``apb_pready``", "1", "pclk", "349.3", "307.7", "2185.2", "2176.6", "140.2", "137.9"
-   "``apb_presetn``", "1", "pclk", "650.0", "84.5", "1515.5", "1469.0", "67.0", "52.7"
-   "``apb_psel``", "1", "pclk", "643.8", "-44.9", "1521.8", "1475.6", "196.4", "175.8"
-   "``apb_pslverr``", "1", "pclk", "308.9", "274.2", "2225.5", "2218.9", "106.7", "102.1"
-   "``apb_pwdata``", "32", "pclk", "39.2", "38.0", "2126.4", "2108.7", "81.0", "69.7"
-   "``apb_pwrite``", "1", "pclk", "584.4", "-12.6", "1581.1", "1535.4", "164.1", "147.9"
-   "``m_axis_tdata``", "128", "clk", "572.9", "351.6", "238.3", "229.8", "92.3", "85.5"
-   "``m_axis_tlast``", "1", "clk", "582.8", "502.2", "228.4", "217.5", "242.9", "234.1"
-   "``m_axis_tready``", "1", "clk", "196.7", "132.9", "36.1", "20.3", "110.4", "85.1"
-   "``m_axis_tvalid``", "1", "clk", "600.2", "526.3", "211.0", "200.3", "267.0", "245.8"
-   "``rst_n``", "1", "clk", "92.2", "131.8", "90.5", "71.2", "111.5", "86.3"
-   "``s_axis_tdata``", "128", "clk", "-104.4", "143.7", "287.2", "273.2", "65.8", "48.3"
-   "``s_axis_tlast``", "1", "clk", "-133.7", "173.4", "316.5", "304.1", "69.9", "52.2"
-   "``s_axis_tready``", "1", "clk", "455.8", "401.2", "305.4", "294.2", "141.9", "136.8"
-   "``s_axis_tuser``", "1", "clk", "-133.5", "173.0", "316.3", "304.0", "70.3", "52.6"
-   "``s_axis_tvalid``", "1", "clk", "31.8", "177.2", "151.0", "139.4", "66.0", "47.0"
-   "``scan_in``", "9", "clk, pclk", "-37.0", "91.8", "2202.6", "2193.4", "55.9", "34.0"
-   "``scan_out``", "9", "clk, pclk", "344.7", "308.8", "2189.7", "2183.2", "70.7", "63.9"
+   "``apb_paddr``", "12", "pclk", "580.0", "5.2", "1585.6", "1585.6", "107.4", "107.4"
+   "``apb_penable``", "1", "pclk", "688.9", "-18.2", "1476.6", "1476.6", "169.7", "169.7"
+   "``apb_prdata``", "32", "pclk", "384.2", "253.3", "2150.2", "2150.2", "85.8", "85.8"
+   "``apb_pready``", "1", "pclk", "357.8", "305.5", "2176.6", "2176.6", "138.0", "137.9"
+   "``apb_presetn``", "1", "pclk", "696.5", "98.8", "1469.0", "1469.0", "52.7", "52.7"
+   "``apb_psel``", "1", "pclk", "690.0", "-24.3", "1475.6", "1475.6", "175.8", "175.8"
+   "``apb_pslverr``", "1", "pclk", "315.5", "269.6", "2218.9", "2218.9", "102.1", "102.1"
+   "``apb_pwdata``", "32", "pclk", "56.8", "51.3", "2108.7", "2108.7", "69.7", "69.7"
+   "``apb_pwrite``", "1", "pclk", "630.1", "3.6", "1535.4", "1535.4", "147.9", "147.9"
+   "``m_axis_tdata``", "128", "clk", "581.4", "344.7", "229.8", "229.8", "85.5", "85.5"
+   "``m_axis_tlast``", "1", "clk", "593.7", "493.4", "217.5", "217.5", "234.1", "234.1"
+   "``m_axis_tready``", "1", "clk", "212.5", "158.2", "20.3", "20.3", "85.1", "85.1"
+   "``m_axis_tvalid``", "1", "clk", "611.0", "505.1", "200.3", "200.3", "245.9", "245.8"
+   "``rst_n``", "1", "clk", "111.6", "156.9", "71.2", "71.2", "86.4", "86.3"
+   "``s_axis_tdata``", "128", "clk", "-90.4", "163.0", "273.2", "273.2", "48.3", "48.3"
+   "``s_axis_tlast``", "1", "clk", "-121.3", "191.1", "304.1", "304.1", "52.2", "52.2"
+   "``s_axis_tready``", "1", "clk", "467.0", "396.1", "294.3", "294.2", "136.8", "136.8"
+   "``s_axis_tuser``", "1", "clk", "-121.2", "190.7", "304.0", "304.0", "52.6", "52.6"
+   "``s_axis_tvalid``", "1", "clk", "43.4", "196.2", "139.4", "139.4", "47.0", "47.0"
+   "``scan_in``", "9", "clk, pclk", "-27.9", "105.7", "2193.4", "2193.4", "34.0", "34.0"
+   "``scan_out``", "9", "clk, pclk", "351.2", "306.5", "2183.2", "2183.2", "63.9", "63.9"
 
 .. csv-table:: Interface arcs and port slacks at TT (0.7 V, 25 C), in ps
    :header: "Port", "Bits", "Clock", "Arc, late", "Arc, early", "Setup, model", "Setup, flat", "Hold, model", "Hold, flat"
    :widths: 20 8 10 10 10 10 10 10 10
 
-   "``apb_paddr``", "12", "pclk", "361.4", "-2.3", "1852.5", "1821.4", "80.7", "70.1"
-   "``apb_penable``", "1", "pclk", "428.5", "-15.1", "1785.4", "1751.5", "125.0", "112.8"
-   "``apb_prdata``", "32", "pclk", "266.2", "186.5", "2219.9", "2217.3", "60.6", "55.8"
-   "``apb_pready``", "1", "pclk", "249.0", "223.5", "2237.1", "2233.0", "97.6", "94.4"
-   "``apb_presetn``", "1", "pclk", "436.9", "67.8", "1777.0", "1742.8", "42.1", "33.9"
-   "``apb_psel``", "1", "pclk", "428.4", "-19.6", "1785.5", "1751.7", "129.6", "117.0"
-   "``apb_pslverr``", "1", "pclk", "220.5", "198.4", "2265.6", "2262.9", "72.5", "67.7"
-   "``apb_pwdata``", "32", "pclk", "18.2", "31.3", "2195.7", "2182.9", "52.0", "45.8"
-   "``apb_pwrite``", "1", "pclk", "393.6", "-2.2", "1820.3", "1788.6", "112.1", "100.3"
-   "``m_axis_tdata``", "128", "clk", "403.6", "257.8", "329.6", "324.5", "66.2", "60.0"
-   "``m_axis_tlast``", "1", "clk", "407.9", "359.3", "325.3", "318.1", "167.6", "162.2"
-   "``m_axis_tready``", "1", "clk", "134.5", "92.1", "176.2", "166.2", "83.6", "63.6"
-   "``m_axis_tvalid``", "1", "clk", "423.6", "375.4", "309.6", "302.5", "183.8", "169.1"
-   "``rst_n``", "1", "clk", "50.1", "107.9", "210.7", "196.5", "67.8", "51.0"
-   "``s_axis_tdata``", "128", "clk", "-87.6", "116.8", "348.4", "337.8", "37.1", "25.3"
-   "``s_axis_tlast``", "1", "clk", "-105.9", "135.6", "366.7", "357.1", "40.0", "28.0"
-   "``s_axis_tready``", "1", "clk", "325.7", "290.7", "357.5", "350.2", "99.1", "95.2"
-   "``s_axis_tuser``", "1", "clk", "-105.7", "134.9", "366.4", "356.9", "40.7", "28.7"
-   "``s_axis_tvalid``", "1", "clk", "10.2", "136.0", "250.6", "241.9", "39.6", "26.3"
-   "``scan_in``", "9", "clk, pclk", "-30.3", "63.1", "2244.1", "2235.4", "35.2", "20.8"
-   "``scan_out``", "9", "clk, pclk", "249.2", "225.1", "2236.9", "2234.4", "46.7", "41.0"
+   "``apb_paddr``", "12", "pclk", "392.4", "9.6", "1821.4", "1821.4", "70.1", "70.1"
+   "``apb_penable``", "1", "pclk", "462.4", "-2.9", "1751.5", "1751.5", "112.8", "112.8"
+   "``apb_prdata``", "32", "pclk", "268.8", "181.7", "2217.3", "2217.3", "55.8", "55.8"
+   "``apb_pready``", "1", "pclk", "253.1", "220.3", "2233.0", "2233.0", "94.4", "94.4"
+   "``apb_presetn``", "1", "pclk", "471.1", "76.0", "1742.8", "1742.8", "33.9", "33.9"
+   "``apb_psel``", "1", "pclk", "462.2", "-7.1", "1751.7", "1751.7", "117.0", "117.0"
+   "``apb_pslverr``", "1", "pclk", "223.2", "193.6", "2262.9", "2262.9", "67.7", "67.7"
+   "``apb_pwdata``", "32", "pclk", "30.9", "42.7", "2183.0", "2182.9", "45.7", "45.8"
+   "``apb_pwrite``", "1", "pclk", "425.2", "9.6", "1788.6", "1788.6", "100.3", "100.3"
+   "``m_axis_tdata``", "128", "clk", "408.7", "251.6", "324.5", "324.5", "60.0", "60.0"
+   "``m_axis_tlast``", "1", "clk", "415.2", "353.8", "318.1", "318.1", "162.2", "162.2"
+   "``m_axis_tready``", "1", "clk", "144.6", "112.1", "166.2", "166.2", "63.6", "63.6"
+   "``m_axis_tvalid``", "1", "clk", "430.7", "360.7", "302.5", "302.5", "169.1", "169.1"
+   "``rst_n``", "1", "clk", "64.2", "124.6", "196.5", "196.5", "51.1", "51.0"
+   "``s_axis_tdata``", "128", "clk", "-77.0", "129.9", "337.8", "337.8", "25.3", "25.3"
+   "``s_axis_tlast``", "1", "clk", "-96.3", "147.7", "357.0", "357.1", "28.0", "28.0"
+   "``s_axis_tready``", "1", "clk", "333.1", "286.8", "350.2", "350.2", "95.2", "95.2"
+   "``s_axis_tuser``", "1", "clk", "-96.1", "146.9", "356.9", "356.9", "28.7", "28.7"
+   "``s_axis_tvalid``", "1", "clk", "18.9", "149.4", "241.9", "241.9", "26.3", "26.3"
+   "``scan_in``", "9", "clk, pclk", "-21.5", "71.7", "2235.4", "2235.4", "20.8", "20.8"
+   "``scan_out``", "9", "clk, pclk", "251.8", "221.7", "2234.4", "2234.4", "41.0", "41.0"
 
 .. csv-table:: Interface arcs and port slacks at FF (0.77 V, 0 C), in ps
    :header: "Port", "Bits", "Clock", "Arc, late", "Arc, early", "Setup, model", "Setup, flat", "Hold, model", "Hold, flat"
    :widths: 20 8 10 10 10 10 10 10 10
 
-   "``apb_paddr``", "12", "pclk", "281.6", "3.2", "1960.4", "1935.0", "57.0", "49.7"
-   "``apb_penable``", "1", "pclk", "317.2", "-0.4", "1924.8", "1897.5", "86.3", "78.6"
-   "``apb_prdata``", "32", "pclk", "200.3", "144.7", "2257.7", "2257.2", "42.7", "38.1"
-   "``apb_pready``", "1", "pclk", "191.9", "173.4", "2266.1", "2264.6", "71.4", "68.2"
-   "``apb_presetn``", "1", "pclk", "326.1", "60.2", "1915.8", "1888.3", "25.8", "20.7"
-   "``apb_psel``", "1", "pclk", "316.9", "-4.3", "1925.1", "1898.0", "90.3", "82.2"
-   "``apb_pslverr``", "1", "pclk", "170.3", "153.8", "2287.7", "2287.0", "51.8", "47.2"
-   "``apb_pwdata``", "32", "pclk", "8.5", "27.7", "2233.4", "2223.2", "35.8", "31.3"
-   "``apb_pwrite``", "1", "pclk", "295.4", "5.8", "1946.6", "1922.4", "80.2", "71.0"
-   "``m_axis_tdata``", "128", "clk", "309.6", "203.3", "379.2", "375.9", "50.0", "45.0"
-   "``m_axis_tlast``", "1", "clk", "310.0", "277.6", "378.8", "373.0", "124.3", "120.9"
-   "``m_axis_tready``", "1", "clk", "101.7", "76.6", "253.5", "247.3", "60.7", "43.4"
-   "``m_axis_tvalid``", "1", "clk", "324.3", "289.4", "364.5", "359.0", "136.2", "125.1"
-   "``rst_n``", "1", "clk", "27.3", "94.0", "277.9", "266.9", "43.3", "31.3"
-   "``s_axis_tdata``", "128", "clk", "-75.7", "101.7", "380.9", "372.2", "20.2", "11.5"
-   "``s_axis_tlast``", "1", "clk", "-88.7", "114.7", "393.9", "385.9", "22.6", "13.7"
-   "``s_axis_tready``", "1", "clk", "252.2", "227.0", "386.6", "381.4", "73.8", "70.8"
-   "``s_axis_tuser``", "1", "clk", "-88.3", "114.3", "393.6", "385.7", "23.0", "14.1"
-   "``s_axis_tvalid``", "1", "clk", "3.1", "113.5", "302.2", "295.1", "23.8", "13.5"
-   "``scan_in``", "9", "clk, pclk", "-19.8", "46.5", "2261.7", "2253.4", "20.7", "10.2"
-   "``scan_out``", "9", "clk, pclk", "195.1", "175.0", "2263.0", "2262.4", "32.0", "27.4"
+   "``apb_paddr``", "12", "pclk", "307.0", "10.9", "1935.0", "1935.0", "49.7", "49.7"
+   "``apb_penable``", "1", "pclk", "344.4", "7.4", "1897.5", "1897.5", "78.6", "78.6"
+   "``apb_prdata``", "32", "pclk", "200.9", "140.1", "2257.2", "2257.2", "38.2", "38.1"
+   "``apb_pready``", "1", "pclk", "193.5", "170.1", "2264.6", "2264.6", "68.2", "68.2"
+   "``apb_presetn``", "1", "pclk", "353.6", "65.2", "1888.3", "1888.3", "20.7", "20.7"
+   "``apb_psel``", "1", "pclk", "343.9", "3.8", "1898.0", "1898.0", "82.2", "82.2"
+   "``apb_pslverr``", "1", "pclk", "171.0", "149.2", "2287.0", "2287.0", "47.2", "47.2"
+   "``apb_pwdata``", "32", "pclk", "18.7", "36.9", "2223.3", "2223.2", "31.3", "31.3"
+   "``apb_pwrite``", "1", "pclk", "319.5", "15.0", "1922.4", "1922.4", "71.0", "71.0"
+   "``m_axis_tdata``", "128", "clk", "312.8", "198.2", "375.9", "375.9", "45.0", "45.0"
+   "``m_axis_tlast``", "1", "clk", "315.7", "274.2", "373.0", "373.0", "120.9", "120.9"
+   "``m_axis_tready``", "1", "clk", "107.9", "93.9", "247.3", "247.3", "43.4", "43.4"
+   "``m_axis_tvalid``", "1", "clk", "329.8", "278.4", "359.0", "359.0", "125.1", "125.1"
+   "``rst_n``", "1", "clk", "38.4", "106.0", "266.8", "266.9", "31.3", "31.3"
+   "``s_axis_tdata``", "128", "clk", "-67.0", "111.3", "372.2", "372.2", "11.5", "11.5"
+   "``s_axis_tlast``", "1", "clk", "-80.7", "123.6", "385.9", "385.9", "13.7", "13.7"
+   "``s_axis_tready``", "1", "clk", "257.3", "224.1", "381.4", "381.4", "70.8", "70.8"
+   "``s_axis_tuser``", "1", "clk", "-80.4", "123.1", "385.7", "385.7", "14.1", "14.1"
+   "``s_axis_tvalid``", "1", "clk", "10.1", "123.8", "295.1", "295.1", "13.5", "13.5"
+   "``scan_in``", "9", "clk, pclk", "-11.4", "52.4", "2253.4", "2253.4", "10.2", "10.2"
+   "``scan_out``", "9", "clk, pclk", "195.7", "171.3", "2262.4", "2262.4", "27.4", "27.4"
 
-The model gives more slack than flat timing at every port. The difference
-grows with the delay inside the block, as the constraints' 5% derate on the
-block's own clock tree and data paths would if ``write_timing_model`` left it
-out of the arcs, but the cause was not traced further. At the inputs it gives 6 to 47 ps
-more setup slack and 4 to 25 ps more hold slack, and at the outputs up to
-11 ps more setup and 21 ps more hold slack, the largest differences at SS.
-At FF, where hold is closest, the model's hold slack is up to 17 ps larger
-(``m_axis_tready``). A top that times the block through the models must
-therefore keep 47 ps of setup and 25 ps of hold margin at the block's ports,
-or time them flat from the netlist and parasitics, as sign-off does.
+Through the models every port has its flat slack, bit by bit, to within
+0.01 ps at each corner for setup and hold (run 14,
+``build/handoff/readback/ports_*.tsv``), so the models cost the chip no slack
+at any port and give none away. Read the same way, release 1.0's models gave
+up to 46.5 ps more setup slack and 48.2 ps more hold slack than flat timing
+at SS, and 27.5 and 26.0 ps at FF, and ``make readback-fault`` shows the
+read-back missing 712 port checks on them at each corner.
 
 
 Power
@@ -830,7 +874,8 @@ What was not checked
 --------------------
 
 * No chip top has read the hand-off views. ``make handoff`` reads the
-  abstract and the models back under a top that holds the block alone.
+  abstract and the models back under a top that holds the block alone, where
+  every port's slack through the models equals its flat slack.
 * The SRAM macros are the kit's fake macros. The layout holds them as empty
   cells, their timing views are typical only, and every figure that rests on
   them (timing at the macro pins, SRAM power, and the drop that this power
@@ -848,4 +893,7 @@ What was not checked
   coverage is not known.
 * The handshake guard after ``apb_presetn`` was simulated at the planned clock
   ratio alone.
+* The testbench's vectors are fixed for each run (a seed changes only the
+  ``m_axis_tready`` pattern), counter values read during traffic are checked
+  only for a clean response, and no counter reaches its 32-bit wrap.
 * Only orientation R0 was considered.

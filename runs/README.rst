@@ -154,3 +154,13 @@ on, WNS, TNS and hold are sign-off's, on extracted parasitics at every corner
      - 0 (router and sign-off)
      - 6,985.0 (sign-off cell area)
      - `13-release.rst <13-release.rst>`_
+   * - 14
+     - b10a13e
+     - release 1.0.1: clean rebuild, timing models equal to flat timing, SIGNOFF PASS at the release bars
+     - +20.3 (sign-off, SS)
+     - 0
+     - +3.8 ps at FF
+     - 0
+     - 0 (router and sign-off)
+     - 6,985.0 (sign-off cell area)
+     - `14-release-1.0.1.rst <14-release-1.0.1.rst>`_

@@ -19,67 +19,39 @@ flow and sign-off run is recorded in `runs/`.
 Status
 ------
 
-The RTL, its reference model and its testbench are complete at full size
-(`LANES` = 8), and RTL freeze is declared (below). Release 1.0 (below) is
-commit 5cb3eb3. A clean rebuild of it with `make signoff` (run 13) takes the
-block to GDS in its notched outline, with nine scan chains, a planned clock
-tree and an ECO stage, writes the hand-off views, and signs off.
-`signoff run signoff/kano_grd.toml --release` on that build ends **SIGNOFF
-PASS**: 30 checks pass in both modes (`func`, `shift`) at SS, TT and FF, and
-frozen, antenna, levels and faults do not apply. The project's
-own targets in the table below are met as well, and nothing stands in
-`signoff/pending`.
+Release 1.0.1 is commit b10a13e. A clean rebuild of it with `make signoff`
+(run 14) takes the block to GDS in its notched outline, with nine scan chains,
+a planned clock tree and an ECO stage, writes the hand-off views and signs off:
+`signoff run signoff/kano_grd.toml --release` on that build ends
+**SIGNOFF PASS** with 30 checks passing in both modes (`func`, `shift`)
+at SS, TT and FF, and nothing stands in `signoff/pending`. Run 14
+(`runs/14-release-1.0.1.rst`) rebuilt release 1.0's block exactly, so the
+figures below, which name run 13, are run 14's as well.
+RTL freeze is declared at commit b0cb4d8; an RTL change after it needs a
+reason from a report, a review or a failing test.
 
-Figures below come from run 13 (`runs/13-release.rst`) unless a row names
-another run. Run 13 rebuilt run 12's block exactly: every flow, sign-off and
-power figure is the same. Runs 10 and 11 (`runs/10-routing-and-signoff.rst`,
-`runs/11-closure-run.rst`) were the first two whole sign-off runs; what they
-found is fixed at the commits they name.
+The hand-off views (GDS, abstract, netlist, parasitics, stand-alone
+constraints for each mode and corner, and an early and a late timing model
+for each corner) are written by `make handoff`, and the abstract and models
+are also kept in `views/`, which sign-off holds to the build. The integration
+notes are in `doc/integration.rst`, the specification in
+`doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
+design review in `doc/design_review.rst` and each run in `runs/`.
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is commit 5cb3eb3. From a clean checkout of it with `build/`
-empty, `make signoff` ran the flow to GDS, wrote the hand-off views, signed
-off and ran the project's own measurements in 87 minutes on 8 threads
-(run 13), and `signoff run signoff/kano_grd.toml --release` on the same build
-ended SIGNOFF PASS with nothing open.
-
-Handed over, from `build/handoff` of that build: the GDS, the abstract LEF
-(the outline less the notch obstructed on M1 to M9), the final netlist, the
-SPEF, a Liberty timing model for SS, TT and FF, stand-alone constraints for
-`func` and `shift` at each corner with every port delay as a number, and in
-`reports/` sign-off's worst setup and hold paths for each mode and corner,
-the clock report for each corner and the three power runs, the macros marked
-as an estimate. The abstract and the three models are also committed in
-`views/`, and sign-off's `rebuilt` check holds them to the ones that the
-release build wrote. The integration notes are in `doc/integration.rst`.
-
-What stays open is listed under Open items below: thin margins, SRAM timing
-and power that rest on the fake macros, timing models that are optimistic at
-the ports, DRC on a sample of windows, no chip top reading the views, three
-surviving mutants, unenforced region guides and repeated code.
-
-RTL freeze
-----------
-
-RTL freeze is declared at commit b0cb4d8, the last RTL change (the
-accumulator's pipeline arrays indexed from 0, for the `rtl` check of run 10).
-From this commit on, an RTL change needs a reason from a report, a review or
-a failing test, named in its commit message, and the RTL's coverage runs in
-CI with the bench (`make ci`).
-
-The outline is fixed at RTL freeze as well: a 211.464 x 106.92 um die with a
-69.768 x 41.85 um notch at its north-east corner, which leaves 19,006.9 um2
-of core outside the notch, 53.7% used at floorplan (run 12). The
-specification's limits hold it with a goal of at most 22,610 um2 on the die's
-bounding box, which sign-off judges (`goals`).
+| release | commit | signed off by | changes |
+| --- | --- | --- | --- |
+| 1.0 | 5cb3eb3 | run 13 | first release: the block signed off at SS, TT and FF in both modes, with the hand-off views |
+| 1.0.1 | b10a13e | run 14 | timing models that carry the block's derates in their arcs, an early and a late model per corner, never more optimistic than flat timing at any port; the read-back fails where one is; no change to the layout |
 
 Targets and results
 -------------------
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
+| hand-off timing models | no port with more slack through the models than flat | every port bit within 0.01 ps of flat, setup and hold, SS, TT and FF; release 1.0's models failed at 712 port checks | `make handoff` and `make readback-fault`, run 14 |
 | sign-off | SIGNOFF PASS | PASS: 30 checks pass; frozen, antenna, levels and faults not applicable; `--release` PASS | `make signoff` and `signoff run --release`, run 13 |
 | testbench | BENCH PASS | 16 of 16 items, 12 runs | `signoff run`, run 13 |
 | gate simulation, synthesized and final netlists | every run passes | 24 of 24 items (12 runs, three random starts and all ones, each netlist) | run 13 |
@@ -115,87 +87,20 @@ Targets and results
 Open items
 ----------
 
-- Nothing stands in `signoff/pending`: run 13 passes every check that
-  applies, at the release bars too. Its figures are those of commit 5cb3eb3;
-  later commits change only documents and records.
-- The margins are thin: hold at FF is +3.8 ps, setup at SS +20.3 ps, and the
-  port-register window 39.0 ps of 45.45 ps. Paths that touch the macros are
-  estimates, since the fake macros have a typical view alone.
-- The macro clock lead at the fast corner is 13.5 to 47.6 ps on the write
-  clocks and 13.6 to 48.5 ps on the read clocks, short of the 63 ps of hold
-  that the review found at each macro input (R11); hold buffers and the
-  ECO's swaps cover the rest. Counted by the endpoint they protect, 3,446 of
-  the 4,573 hold buffers serve scan inputs alone, 138 macro inputs alone and
-  446 reach at least one macro input (run 12, `scripts/hold_account.py`,
-  `runs/12-signed-off.rst`), a record for later area recovery.
-- SRAM power is an estimate: the fake macros' Liberty, plus the
-  specification's 3.5 mW per bank and 1.5 mW for the kernel table, which
-  sign-off adds in every run, idle included. The macros draw 81.7 of 110.2 mW
-  at full load (74%), 81.1 of 89.3 mW at quarter load (91%) and 81.0 of
-  82.1 mW at idle (99%), run 13. Of the idle 81.0 mW, 50.3 mW is the macros'
-  clocks: their Liberty charges 1.345 pJ on every edge of `rclk`, `wclk` and
-  `clk` with no `when` condition, and the macro clock pins take `clk`
-  ungated. Another 29.5 mW is sign-off's fixed addition and 1.2 mW leakage.
-  Gating each macro's clocks in cycles without an access would remove up to
-  50.3 mW of the estimate at idle; the design does not do it. The
-  standard-cell ratios leave the macros out.
-- The sign-off DRC deck ran on 49 of the die's 242 windows, as the command
-  chooses, and leaves out 24,461 markers in 21 rules that the kit's stock
-  blocks break too. ASAP7 has no LVS deck: the sign-off LVS traces metal and
-  vias to the cells' pins and extracts no device.
-- The congestion picture (`runs/congestion.png`) is the guides' demand per
-  gcell against its tracks, without the straps, pins and capacity
-  adjustments; the router's own figure is no overflow.
-- The ECO mends only what a threshold swap can: a path whose cells are
-  already at the end of the L, R, SL order, or whose setup slack is under
-  12 ps, is left to the next flow run.
-- No chip top has read the hand-off views. `make handoff` reads the abstract
-  and each model back under a top that holds the block alone. There the
-  models give more slack at the ports than flat timing does, up to 47 ps of
-  setup and 25 ps of hold at SS and 17 ps of hold at FF (run 13,
-  `doc/integration.rst`, Interface arcs), so a top that times the block
-  through them must keep that margin at the ports, or time them flat.
-- The `duplicates` tool lists repeated code that is not refactored: the
-  real and imaginary multiplier instances in `kano_lane.sv` and
-  `kano_row.sv` (D4), the fetched-kernel connections of two instances in
-  `kano_grd.sv` (D2), the
-  case builders in `tests/cases/gen_cases.py` (D1) and the set-up of the
-  small test benches (D3, D7, D8), and the database set-up that
-  `scripts/hold_account.py` shares with the gated and SLVT share scripts,
-  which the tool marks as boilerplate. The RTL ones would be RTL changes after
-  freeze, which need a reason from a report, a review or a failing test.
-- The unit region guides (review finding R10) are computed from the per-unit
-  area table and measured after placement, but not enforced: OpenROAD's global
-  placer diverged with them as regions, and a start seeded from them cost 31 ps
-  (`runs/05-seeded-placement.rst`).
-- Three mutants survive (`mutants`, 28 of 30 and 19 of 20 in control, run 13,
-  with the counter reads after a mid-traffic reset in `test=main_reset`). Their equivalence at the ports was reasoned,
-  not tested:
-  - `kano_counters`, the gate enable's reset term held at 1: `reset` reaches
-    the counters one `clk` cycle after `rst_n` falls, and they clear
-    synchronously on the gated clock. The mutant opens the gate in every
-    cycle, so a counter reloads its own value in cycles that the gate would
-    skip. Every count and every clear is unchanged; only clock activity
-    differs. On copies of the RTL with the term held at 0 instead, the new
-    reads were seen to fail on the dropped and framing counters, which no
-    earlier case caught.
-  - `kano_lane`, the operand gate's reset term inverted: the operand
-    registers have no reset, and the extra loads change only products of
-    lanes whose mark is not valid, which the accumulators discard.
-  - `kano_accum`, the bank read enable's reset removed: bank 1 keeps reading
-    until its row pipeline next moves. That data reaches `m_axis_tdata[127:64]`
-    through the output register while `m_axis_tvalid` is low, where the
-    specification leaves `m_axis_tdata` free, so no check that holds the
-    ports to the specification can tell it apart.
-- The bench's vectors are fixed per run (`+seed` only changes the
-  `m_axis_tready` pattern), counter values during traffic are checked only
-  for a clean response, and the 32-bit counter wrap is not reached. The
-  post-reset guard of the APB handshake relies on `clk` being much faster than
-  `pclk`, as it is here (5.5 to 1).
-- The locked size limit sets `cells` to 100,000, which its own comment gives as
-  twice the planned 50,000 placed cells, so the size check allows up to
-  150,000 synthesized cells against the specification's 50,000 estimate. The
-  project is held to the specification's figure in the table above.
+- Thin margins: hold +3.8 ps at FF, setup +20.3 ps at SS, port registers 39.0 of 45.45 ps (`doc/integration.rst`, What was not checked).
+- SRAM timing and power are estimates on the kit's fake macros, typical views alone (`doc/integration.rst`, What was not checked and Power).
+- The macros' clocks run in every cycle: 50.3 mW of the 81.0 mW macro estimate at idle (`doc/integration.rst`, Power).
+- Macro clock lead at FF is 13.5 to 48.5 ps, short of the review's 63 ps (R11); hold buffers cover it (`runs/12-signed-off.rst`).
+- DRC ran on 49 of 242 windows, and ASAP7 has no device LVS (`doc/integration.rst`, What was not checked).
+- No chip top has read the hand-off views (`doc/integration.rst`, What was not checked).
+- The timing models equal flat timing only at the hand-off constraints' drivers and loads, and cover `func` alone (`doc/integration.rst`, Timing models).
+- The congestion picture shows guide demand, not the router's capacity (`runs/09-global-route.rst`).
+- The ECO mends only what a threshold swap can (`runs/11-closure-run.rst`).
+- Three mutants survive, each reasoned equal at the ports (`runs/14-release-1.0.1.rst`, Mutants).
+- Bench limits: fixed vectors per run, counter wrap not reached (`doc/integration.rst`, What was not checked).
+- Unit region guides are measured, not enforced (`runs/05-seeded-placement.rst`).
+- Repeated code listed by the `duplicates` tool is not refactored (`runs/14-release-1.0.1.rst`, Repeated code).
+- The locked `cells` limit of 100,000 is twice the specification's 50,000 estimate; the table above holds the project to 50,000.
 
 Building and testing
 --------------------
@@ -231,7 +136,8 @@ Other targets:
 | `make cts`, `make route`, `make finish` | clock tree, routing, the ECO, fill and GDS |
 | `make signoff` | a clean rebuild to GDS, then `make signoff-checks` (87 minutes on 8 threads in run 13, outside CI) |
 | `make signoff-checks` | `make handoff`, then `signoff run` on the block as built (which holds `views/` to the views just written) and the project's own measurements: scan shift, clock report per corner, gated and SLVT shares, floorplan and notch, the three power runs and their ratios, the layout and congestion pictures; sign-off's worst paths, the clock reports and the power figures go to `build/handoff/reports`; `RECORD=--record` renews `runs/signoff.csv` |
-| `make handoff` | views for chip integration (`build/handoff`): GDS, abstract LEF, netlist, parasitics, stand-alone constraints for each mode and corner, each held to the project's port slacks, and a timing model per corner, each corner in sessions of its own; then reads the abstract and each model back under a one-instance top and reports the interface arcs and pin sides (`readback/arcs_*.tsv`) |
+| `make handoff` | views for chip integration (`build/handoff`): GDS, abstract LEF, netlist, parasitics, stand-alone constraints for each mode and corner, each held to the project's port slacks, and a late and an early timing model per corner moved to flat timing, each corner in sessions of its own; then reads the abstract and the models back under a one-instance top, reports the interface arcs and pin sides (`readback/arcs_*.tsv`), and fails if any port's slack through the models exceeds its flat slack by more than 0.5 ps |
+| `make readback-fault` | the same read-back on release 1.0's models (commit 5cb3eb3), which must fail; part of `make signoff-checks` |
 
 Builds go to `build/`, which is never committed. `NUM_CORES` (default 8) fixes
 the thread count, so that runs repeat exactly.
