@@ -380,6 +380,7 @@ module kano_grd #(
 
     kano_bank bank_unit (
       .clk                    (clk),
+      .scan_en                (scan_en),
       .accumulate_read_enable (read_enable),
       .accumulate_read_word   (read_word),
       .accumulate_write_enable(write_enable),
