@@ -156,6 +156,7 @@ module kano_grd #(
   // kernel fetch and table
   logic                   tags_clear;
   logic                   fetch_enable;
+  logic                   fetch_clock_enable;
   logic [7:0]             fetch_address;
   logic [95:0]            fetch_data;
   logic                   access_enable;
@@ -165,6 +166,7 @@ module kano_grd #(
   logic [95:0]            access_read_data;
   logic                   fetched_valid;
   logic                   fetched_take;
+  logic                   current_valid;
   logic [1:0]             fetched_channel;
   logic [31:0]            fetched_visibility;
   logic [2:0]             fetched_rotation;
@@ -213,10 +215,12 @@ module kano_grd #(
     .latest_u           (latest_u),
     .latest_v           (latest_v),
     .fetch_enable       (fetch_enable),
+    .fetch_clock_enable (fetch_clock_enable),
     .fetch_address      (fetch_address),
     .fetch_data         (fetch_data),
     .fetched_valid      (fetched_valid),
     .fetched_take       (fetched_take),
+    .current_valid      (current_valid),
     .fetched_channel    (fetched_channel),
     .fetched_visibility (fetched_visibility),
     .fetched_rotation   (fetched_rotation),
@@ -239,15 +243,17 @@ module kano_grd #(
   );
 
   kano_ktable ktable (
-    .clk              (clk),
-    .fetch_enable     (fetch_enable),
-    .fetch_address    (fetch_address),
-    .fetch_data       (fetch_data),
-    .access_enable    (access_enable),
-    .access_write     (access_write),
-    .access_address   (access_address),
-    .access_write_data(access_write_data),
-    .access_read_data (access_read_data)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .fetch_enable      (fetch_enable),
+    .fetch_clock_enable(fetch_clock_enable),
+    .fetch_address     (fetch_address),
+    .fetch_data        (fetch_data),
+    .access_enable     (access_enable),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_read_data  (access_read_data)
   );
 
   // row stage
@@ -271,6 +277,7 @@ module kano_grd #(
     .scan_en            (scan_en),
     .fetched_valid      (fetched_valid),
     .fetched_take       (fetched_take),
+    .current_valid      (current_valid),
     .fetched_channel    (fetched_channel),
     .fetched_visibility (fetched_visibility),
     .fetched_rotation   (fetched_rotation),

@@ -30,11 +30,13 @@ module kano_kfetch #(
   output logic                   latest_v,
 
   output logic                   fetch_enable,
+  output logic                   fetch_clock_enable,
   output logic [7:0]             fetch_address,
   input  logic [95:0]            fetch_data,
 
   output logic                   fetched_valid,
   input  logic                   fetched_take,
+  input  logic                   current_valid,
   output logic [1:0]             fetched_channel,
   output logic [31:0]            fetched_visibility,
   output logic [2:0]             fetched_rotation,
@@ -80,6 +82,12 @@ module kano_kfetch #(
   // kernel table read port
   assign fetch_enable = read_v_now | read_u_now;
   assign fetch_address = read_u_now ? {1'b0, fetched_phase_u} : {1'b1, channel_phase_v};
+
+  // table clock enable
+  // the same function as fetch_enable, on flops alone: the row stage takes the fetched channel
+  // unless it holds a current one, and a v read held back by port_busy falls in a cycle that
+  // the u read enables anyway
+  assign fetch_clock_enable = read_u_now | (channel_valid & channel_read_v & ~(fetched_valid & current_valid));
 
   // held tags
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module kano_row #(
 
   input  logic                   fetched_valid,
   output logic                   fetched_take,
+  output logic                   current_valid,
   input  logic [1:0]             fetched_channel,
   input  logic [31:0]            fetched_visibility,
   input  logic [2:0]             fetched_rotation,
@@ -50,7 +51,6 @@ module kano_row #(
   logic clk_stage;
 
   // current channel
-  logic       current_valid;
   logic [1:0] current_channel;
   logic [31:0] current_visibility;
   logic [2:0] current_rotation;
