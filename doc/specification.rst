@@ -363,8 +363,17 @@ Every flop is a scan flop with a synchronous reset. Nine chains are stitched by
 location after placement, chains 0 to 7 on ``clk`` and chain 8 on ``pclk``, and
 no chain crosses a clock. The RTL declares the scan ports and ties
 ``scan_out`` low, and the flow connects them. ``scan_en`` drives the test input
-of every clock gate, so every gated flop shifts. The SRAM macros are not in the
-chains.
+of every register clock gate, so every gated flop shifts. The SRAM macros are
+not in the chains, and their clock gates stay closed in ``shift`` (see `Clock
+gating`_), so a shift neither reads nor writes them. In ``func`` ``scan_en`` is
+0.
+
+The memories' contents do not survive a scan session. On the first ``func``
+edges after a shift the macro gates follow enables that were scanned in, so a
+bank or the kernel table can take a stray write before ``rst_n`` clears the
+control flops. The banks are zeroed by the clear that follows ``rst_n`` (see
+`Flush and clear`_). The kernel table must be loaded again after any scan
+session.
 
 
 Clock gating
@@ -378,12 +387,75 @@ operand isolation without extra gates. The wrapper is a latch
 that is transparent while the clock is low, and an AND gate. Synthesis maps it
 to the kit's integrated clock gate.
 
-Every gate's enable includes its own domain's reset (``reset`` or
+Every register gate's enable includes its own domain's reset (``reset`` or
 ``apb_reset``), because a synchronous reset needs a clock edge. Flops without
 an enable, such as the synchronizers and the reset pin flops, are not gated.
-The macro clock pins take ``clk`` ungated. The macros' read and write enables
-stop their accesses, but not the energy that their models charge on every
-clock edge (see `Power`_). At least 85% of flops must be gated.
+At least 85% of flops must be gated.
+
+Each macro clock pin has a gate of its own in the macro's wrapper, 17 in all.
+The macros' models charge energy on every clock edge whatever their enables
+do (see `Power`_), so these gates remove the edges of cycles without an
+access.
+
+.. list-table:: Macro clock gates
+   :header-rows: 1
+   :widths: 18 20 16 10 36
+
+   * - Macro
+     - Gate
+     - Gated clock
+     - Pin
+     - Enable, ANDed with ``~scan_en``
+   * - Bank b
+     - ``banks[b].bank_unit.u_read_gate``
+     - ``read_clock``
+     - ``rclk``
+     - Accumulate read enable or flush read enable
+   * - Bank b
+     - ``banks[b].bank_unit.u_write_gate``
+     - ``write_clock``
+     - ``wclk``
+     - Accumulate write enable or zero write enable
+   * - Kernel table
+     - ``ktable.u_table_gate``
+     - ``table_clock``
+     - ``clk``
+     - ``fetch_clock_enable`` or ``access_enable``
+
+The macros' own enables (``ren_in``, ``wen_in``, ``ce_in``, ``we_in``) are the
+same as without the gates, so a gate that opens in a cycle without an access
+changes nothing. A gate's enable must therefore be true in every cycle in
+which its macro's enable is true, and may be true in others. A missed edge
+would show as a lost update or a stale kernel word. The bank enables are flops
+of the accumulators and the flush unit, and each bank gate takes the same OR of
+them that drives the macro's ``ren_in`` or ``wen_in``. ``access_enable`` is a
+flop of the crossing logic.
+
+The kernel fetch's table enable, ``fetch_enable``, is formed through the fetch
+handshake (``channel_take``, which takes in the row stage's ``fetched_take``).
+The table gate takes ``fetch_clock_enable`` instead, the same function written
+on six flops in two levels of logic::
+
+   fetch_clock_enable = (fetched_valid & fetched_first & fetched_read_u)
+                      | (channel_valid & channel_read_v & ~(fetched_valid & current_valid))
+
+The first term is the u read of the channel that entered the fetch register at
+the last edge. The second is the v read of the walker's channel, which the
+fetch register takes unless it is full and the row stage still holds a current
+channel (``fetched_take`` is ``fetched_valid & ~current_valid``). A v read
+held back because the port serves a u read falls in a cycle that the first
+term enables anyway. ``current_valid`` is the row stage's own flop, so no
+enable passes through the row stage's logic. An enable built from the fetch
+register's valid bits alone would be wrong, because a channel taken into an
+empty fetch stage reads its v word in a cycle in which only the walker's valid
+is set, and the row taps would then be stale. The looser condition of either
+valid bit is correct but keeps the table clock running in every cycle at full
+load.
+
+The macro gates are closed in ``shift``: the enable is ANDed with the inverse
+of ``scan_en`` and the test input is tied low. Their enables leave the reset
+out, because the macros have none. The gates are not flops, so they do not
+change the gated share.
 
 
 Memories
@@ -593,13 +665,15 @@ charged whatever the enables do, 2.69 pJ a cycle on each clock pin, or
 Sign-off adds the specification's per-macro figures (3.5 mW for each bank and
 1.5 mW for the kernel table at full rate) to the Liberty power in every run,
 idle included. At idle, therefore, 50.3 mW of the macros' 81.0 mW is their
-clocks running. Gating each macro's clocks in cycles without an access would
-remove that part of the estimate at idle, and at part load the part that falls
-in cycles without an access. The 29.5 mW added by sign-off would stay. The
-design does not gate the macro clocks. Whether a production memory also
-charges every clock edge must be read from its own Liberty. The idle and
-quarter-load targets are ratios of standard-cell power and leave the macros
-out.
+clocks running. Whether a production memory also charges every clock edge must
+be read from its own Liberty. The idle and quarter-load targets are ratios of
+standard-cell power and leave the macros out.
+
+The figures above were measured before the macro clock gates were added, and
+run 13 gave the same. The clock edges of cycles without an access, 50.3 mW of
+the macros' 81.0 mW at idle, are the reason for those gates (see `Clock
+gating`_). Each gate removes its macro's clock edges in cycles without an
+access. The 29.5 mW added by sign-off does not depend on the clocks and stays.
 
 
 Power grid
