@@ -348,7 +348,10 @@ to 127 serve u and words 128 to 255 serve v.
 
 The table is loaded and read back over APB while the block is idle (see
 `Idle and hold`_). Its contents are unknown after power-up and kept through
-either reset.
+either reset. They are unknown after a scan session as well, because the first
+functional edges after a shift can write the table before ``rst_n`` takes
+effect. After any use of ``scan_en`` the table must be loaded again before
+records are sent.
 
 The block keeps one tag for each axis, holding the phase whose taps it last
 read. For each channel that has at least one cell in the subgrid, in record
