@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests function early measure-faults signoff signoff-checks handoff
+.PHONY: ci model-test cases-check own-tests macro-clock function early measure-faults signoff signoff-checks handoff
 
 # the checks run on every landing
 ci: model-test cases-check own-tests function check-floorplan measure-faults early
@@ -24,6 +24,13 @@ own-tests:
 	bash tests/latency/run.sh
 	bash tests/fourstate/run.sh
 	$(PYTHON) tests/lanes4/run.py
+	bash tests/macroclock/run.sh
+	bash tests/macroclock/bad_table_gate.sh
+
+# every macro access has its clock edge, and a table gate on the fetch stage's valid bit is seen to miss
+macro-clock:
+	bash tests/macroclock/run.sh
+	bash tests/macroclock/bad_table_gate.sh
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function

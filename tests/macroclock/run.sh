@@ -82,5 +82,5 @@ if [ $failed -eq 0 ]; then
   echo "PASS: every macro access has its clock edge in ${#runs[@]} bench runs"
   exit 0
 fi
-echo "FAIL: macro clock check, $failed misses in the runs and pin totals above"
+echo "FAIL: macro clock check, $failed runs or pin totals failed as listed above"
 exit 1
