@@ -30,6 +30,15 @@ figures below, which name run 13, are run 14's as well.
 RTL freeze is declared at commit b0cb4d8; an RTL change after it needs a
 reason from a report, a review or a failing test.
 
+Since release 1.0.1, main carries release 1.1 work in progress, for the power
+that run 13 reports in the macros' clocks: a clock gate on each of the 17
+macro clock pins, opened only in cycles with an access and closed in `shift`,
+and a check that every macro access has its clock edge
+(`tests/macroclock`). The bench, coverage and mutants pass on it, but the
+flow does not yet place the gates or hang them on the clock tree, so the
+block of this RTL has not been laid out or signed off. Release 1.0.1 is
+rebuilt from a checkout of b10a13e.
+
 The hand-off views (GDS, abstract, netlist, parasitics, stand-alone
 constraints for each mode and corner, and an early and a late timing model
 for each corner) are written by `make handoff`, and the abstract and models
@@ -89,7 +98,7 @@ Open items
 
 - Thin margins: hold +3.8 ps at FF, setup +20.3 ps at SS, port registers 39.0 of 45.45 ps (`doc/integration.rst`, What was not checked).
 - SRAM timing and power are estimates on the kit's fake macros, typical views alone (`doc/integration.rst`, What was not checked and Power).
-- The macros' clocks run in every cycle: 50.3 mW of the 81.0 mW macro estimate at idle (`doc/integration.rst`, Power).
+- In release 1.0.1 the macros' clocks run in every cycle: 50.3 mW of the 81.0 mW macro estimate at idle (`doc/integration.rst`, Power). The gates on main are not yet in the flow, laid out or signed off.
 - Macro clock lead at FF is 13.5 to 48.5 ps, short of the review's 63 ps (R11); hold buffers cover it (`runs/12-signed-off.rst`).
 - DRC ran on 49 of 242 windows, and ASAP7 has no device LVS (`doc/integration.rst`, What was not checked).
 - No chip top has read the hand-off views (`doc/integration.rst`, What was not checked).
@@ -118,7 +127,8 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, checks that the bench's vectors are what
 the model gives, runs the project's own tests (accumulator forwarding, first-write
-latency, four-state reset, the bench at `LANES` = 4), runs
+latency, four-state reset, the bench at `LANES` = 4, a clock edge for every
+macro access and that check's miss on a bad copy), runs
 `signoff run signoff/kano_grd.toml --only lock,design,bench,coverage,mutants`,
 takes the block through synthesis, floorplan, placement and scan stitching, holds the
 placed block to the floorplan and scan targets (`scripts/check_floorplan.py`),
