@@ -122,6 +122,53 @@ foreach master $macro_masters {
     }
 }
 
+# macro clock gates: place, tap, slew at the macro pin and enable slack
+set dbu [$block getDbUnitsPerMicron]
+set worst_gate_slew 0.0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set gate [$driver getInst]
+            if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+                continue
+            }
+            set gate_name [$gate getName]
+            set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+            set gate_box [$gate getBBox]
+            set pin_box [$iterm getBBox]
+            set distance [expr {(abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - [$pin_box xCenter]) + abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - [$pin_box yCenter])) / double($dbu)}]
+            set tap [[$gate findITerm CLK] getNet]
+            set tap [expr {$tap eq "NULL" ? "no net" : [$tap getName]}]
+            set slew [tcl::mathfunc::max [get_property [get_pins $pin_name] slew_max_rise] [get_property [get_pins $pin_name] slew_max_fall]]
+            set worst_gate_slew [tcl::mathfunc::max $worst_gate_slew $slew]
+            puts [format "clock_report %s gate %s %s at (%.3f, %.3f) um, %.1f um from %s, CLK on %s at %.1f ps with %.1f ps slew, pin slew %.1f ps, enable slack setup %.1f hold %.1f ps" \
+                $corner $gate_name [[$gate getMaster] getName] [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}] \
+                $distance $pin_name $tap [get_property [get_pins $gate_name/CLK] arrival_max_rise] \
+                [get_property [get_pins $gate_name/CLK] slew_max_rise] $slew \
+                [get_property [get_pins $gate_name/ENA] slack_max] [get_property [get_pins $gate_name/ENA] slack_min]]
+        }
+    }
+}
+
+# worst slew at any register or macro clock pin
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "clock_report %s clock pin slew max %.1f ps at %s, macro clock pins max %.1f ps" $corner $worst_slew $worst_pin $worst_gate_slew]
+
 # repair_timing -hold names its buffers hold1, hold2 and on, inside the
 # hierarchy of the pin it mends
 set hold_buffers 0
