@@ -43,35 +43,49 @@ foreach net [$block getNets] {
     }
 }
 
-# each macro gets a clock buffer of its own beside its clock pins, fed from a tree
-# net early enough that the macro is clocked 70 ps (slow corner) ahead of the mean
-# of the flops that drive it; the early clock gives the macro inputs the hold they
-# need at the fast corner, and they have setup to spare. Macro clock pins are 25 fF
-# each, so several macros on one leaf net would be late, not early.
+# each macro's clock gates hang on a tree net early enough that the macro is
+# clocked 70 ps (slow corner) ahead of the mean of the flops that drive it; the
+# early clock gives the macro inputs the hold they need at the fast corner, and
+# they have setup to spare. Both gates of a bank share one tap, so that rclk and
+# wclk stay together. Macro clock pins are 25 fF each, so several macros on one
+# leaf net would be late, not early.
 set lead 70.0
 set distance_cost [expr {0.3 / [$block getDbUnitsPerMicron]}]
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set macro_pins {}
+set macro_gates {}
 set macro_sources {}
-set pins [open $::env(RESULTS_DIR)/4_macro_clock_pins.txt]
-while {[gets $pins line] >= 0} {
-    lassign $line inst_name pin_name source
-    dict lappend macro_pins $inst_name $pin_name
+set gates [open $::env(RESULTS_DIR)/4_macro_clock_gates.txt]
+while {[gets $gates line] >= 0} {
+    lassign $line gate_name inst_name pin_name source
+    dict lappend macro_gates $inst_name [list $gate_name $pin_name]
     if {[dict exists $macro_sources $inst_name] && [dict get $macro_sources $inst_name] ne $source} {
-        utl::error FLW 973 "$inst_name has clock pins on $source and [dict get $macro_sources $inst_name]"
+        utl::error FLW 973 "$inst_name has clock gates on $source and [dict get $macro_sources $inst_name]"
     }
     dict set macro_sources $inst_name $source
 }
-close $pins
+close $gates
 
 proc driver_mean {inst_name} {
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+        if {![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
     set drivers {}
-    foreach start [get_fanin -to [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] -startpoints_only -flat] {
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
         if {[get_property $start is_register_clock]} {
             lappend drivers [get_property $start arrival_max_rise]
         }
     }
     return [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
 }
 
 # a tap on the tree of the macro's own clock, never another clock's
@@ -93,64 +107,62 @@ proc nearest_tap {taps source target x y cost_per_unit} {
     return [lrange $best 1 2]
 }
 
-# buffers first, on a tap guessed with 60 ps for the buffer and its wires
-set buffers {}
-set index 0
-dict for {inst_name pin_names} $macro_pins {
-    set inst [$block findInst $inst_name]
+proc hang_gates {gate_names net} {
+    set block [ord::get_db_block]
+    foreach gate_name $gate_names {
+        set input [[$block findInst $gate_name] findITerm CLK]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+    }
+}
 
-    # clock pins are on the west edge, so the buffer goes west of the pin centre
+# gates first, on a tap guessed with 100 ps for the gate and its wires
+set entries {}
+dict for {inst_name gate_list} $macro_gates {
+    set gate_names [lmap entry $gate_list {lindex $entry 0}]
+    set clock_pins [lmap entry $gate_list {string cat $inst_name / [lindex $entry 1]}]
     set x 0
     set y 0
-    foreach pin_name $pin_names {
-        set box [[$inst findITerm $pin_name] getBBox]
-        incr x [expr {[$box xMin] / [llength $pin_names]}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pin_names]}]
+    foreach gate_name $gate_names {
+        set box [[$block findInst $gate_name] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $gate_names]}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $gate_names]}]
     }
-    set x [expr {$x - round(2.0 * [$block getDbUnitsPerMicron])}]
-
-    lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 60.0}] \
+    lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 100.0}] \
         $x $y $distance_cost] net arrival
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set macro_net [odb::dbNet_create $block macro_clock_$index]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $macro_net
-    foreach pin_name $pin_names {
-        [$inst findITerm $pin_name] connect $macro_net
-    }
-    dict set buffers $inst_name [list $buffer [lindex $pin_names 0] $x $y]
-    incr index
+    hang_gates $gate_names $net
+    dict set entries $inst_name [list $gate_names $clock_pins $x $y]
 }
-global_connect
-detailed_placement
 
-# then each tap moved by the measured delay of buffer and wires, five rounds
+# then each tap moved by the measured delay of gate and wires, five rounds
 for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
-    dict for {inst_name entry} $buffers {
-        lassign $entry buffer pin_name x y
+    dict for {inst_name entry} $entries {
+        lassign $entry gate_names clock_pins x y
         set flops [driver_mean $inst_name]
-        set clocked [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
-        set input [$buffer findITerm A]
-        set tap_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        set clocked [mean_arrival $clock_pins]
+        set tap_arrival [mean_arrival [lmap gate_name $gate_names {string cat $gate_name /CLK}]]
         if {abs($flops - $clocked - $lead) < 10.0} {
             continue
         }
         set target [expr {$flops - $lead - ($clocked - $tap_arrival)}]
         lassign [nearest_tap $taps [dict get $macro_sources $inst_name] $target $x $y $distance_cost] net arrival
-        $input disconnect
-        $input connect $net
+        hang_gates $gate_names $net
     }
 }
 estimate_parasitics -placement
-dict for {inst_name entry} $buffers {
-    lassign $entry buffer pin_name
-    utl::info FLW 972 [format "%s clock at %.1f ps from %s, its driving flops at %.1f ps." $inst_name \
-        [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] \
-        [[[$buffer findITerm A] getNet] getName] [driver_mean $inst_name]]
+dict for {inst_name entry} $entries {
+    lassign $entry gate_names clock_pins
+    set net [[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet]
+    foreach clock_pin $clock_pins {
+        utl::info FLW 972 [format "%s clock at %.1f ps from %s, its driving flops at %.1f ps." $clock_pin \
+            [get_property [get_pins $clock_pin] arrival_max_rise] [$net getName] [driver_mean $inst_name]]
+    }
+    foreach gate_name $gate_names {
+        [$block findInst $gate_name] setPlacementStatus PLACED
+    }
 }
 
 # timing repair at both corners, once the port budgets follow the tree
