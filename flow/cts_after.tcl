@@ -28,27 +28,37 @@ proc ungated_tree_source {net} {
     }
 }
 
-set taps {}
-foreach net [$block getNets] {
-    set source [expr {[string match clknet_* [$net getName]] ? [ungated_tree_source $net] : ""}]
-    if {$source ne ""} {
+# points on those nets, the driver and every load, with their arrival; a gate
+# joins a net near one of them, and on a long leaf net the far loads come 50 ps
+# after the driver
+proc tree_points {skip} {
+    set points {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set source [ungated_tree_source $net]
+        if {$source eq ""} {
+            continue
+        }
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                set box [$inst getBBox]
-                set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-                lappend taps [list $net $arrival [$box xMin] [$box yMin] $source]
+            set inst_name [[$iterm getInst] getName]
+            if {$inst_name in $skip} {
+                continue
             }
+            set box [$iterm getBBox]
+            set arrival [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] arrival_max_rise]
+            lappend points [list $net $arrival [$box xCenter] [$box yCenter] $source]
         }
     }
+    return $points
 }
 
 # each macro's clock gates hang on a tree net early enough that the macro is
 # clocked 70 ps (slow corner) ahead of the mean of the flops that drive it; the
 # early clock gives the macro inputs the hold they need at the fast corner, and
 # they have setup to spare. Both gates of a bank share one tap, so that rclk and
-# wclk stay together. Macro clock pins are 25 fF each, so several macros on one
-# leaf net would be late, not early.
+# wclk stay together.
 set lead 70.0
 set distance_cost [expr {0.3 / [$block getDbUnitsPerMicron]}]
 set macro_gates {}
@@ -119,6 +129,11 @@ proc hang_gates {gate_names net} {
 }
 
 # gates first, on a tap guessed with 100 ps for the gate and its wires
+set all_gates {}
+dict for {inst_name gate_list} $macro_gates {
+    lappend all_gates {*}[lmap entry $gate_list {lindex $entry 0}]
+}
+set taps [tree_points $all_gates]
 set entries {}
 dict for {inst_name gate_list} $macro_gates {
     set gate_names [lmap entry $gate_list {lindex $entry 0}]
@@ -139,6 +154,7 @@ dict for {inst_name gate_list} $macro_gates {
 # then each tap moved by the measured delay of gate and wires, five rounds
 for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
+    set taps [tree_points $all_gates]
     dict for {inst_name entry} $entries {
         lassign $entry gate_names clock_pins x y
         set flops [driver_mean $inst_name]

@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the synthesised ICGx2 gives about 80 ps of slew at a 25 fF macro clock pin at
+# TT, over the 60 ps limit, so each macro gate is an ICGx4 (about 45 ps)
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gates [open $::env(RESULTS_DIR)/4_macro_clock_gates.txt w]
 set gate_count 0
 dict for {macro entries} $macro_gates {
@@ -49,6 +52,7 @@ dict for {macro entries} $macro_gates {
         }
         puts $gates [list [$gate getName] $macro $pin_name [$net getName]]
         $clock_pin disconnect
+        $gate swapMaster $gate_master
         incr gate_count
     }
 }
