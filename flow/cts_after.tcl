@@ -4,43 +4,51 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# tree nets that reach a clock port through buffers and inverters alone: the
-# port's net, or "" for any other net
-proc ungated_tree_source {net} {
-    set start $net
-    while {1} {
-        if {[llength [$net getBTerms]]} {
-            return [expr {$net ne $start ? [$net getName] : ""}]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
-            return ""
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-    }
+# nets of each clock's own tree, reached from its port through buffers and
+# inverters alone, the port's net left out; the builder's delay chains name
+# some of them delaynet_*. A net that feeds more of the tree is marked, since a
+# gate on it loads a whole subtree.
+proc tree_buffer {iterm} {
+    expr {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]}
 }
 
+proc ungated_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port_net [[$block findBTerm [get_full_name $source]] getNet]
+            set queue [list $port_net]
+            while {[llength $queue]} {
+                set net [lindex $queue 0]
+                set queue [lrange $queue 1 end]
+                set leaf 1
+                foreach iterm [$net getITerms] {
+                    if {[tree_buffer $iterm]} {
+                        set leaf 0
+                        set next [[[$iterm getInst] findITerm Y] getNet]
+                        if {$next ne "NULL"} {
+                            lappend queue $next
+                        }
+                    }
+                }
+                if {$net ne $port_net} {
+                    lappend nets [list $net [$port_net getName] $leaf]
+                }
+            }
+        }
+    }
+    return $nets
+}
+set tree_nets [ungated_tree_nets]
+
 # points on those nets, the driver and every load, with their arrival; a gate
-# joins a net near one of them, and on a long leaf net the far loads come 50 ps
+# joins a net near one of them, and on a long net the far loads come 50 ps
 # after the driver
-proc tree_points {skip} {
+proc tree_points {nets skip} {
     set points {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![string match clknet_* [$net getName]]} {
-            continue
-        }
-        set source [ungated_tree_source $net]
-        if {$source eq ""} {
-            continue
-        }
+    foreach entry $nets {
+        lassign $entry net source leaf
         foreach iterm [$net getITerms] {
             set inst_name [[$iterm getInst] getName]
             if {$inst_name in $skip} {
@@ -48,7 +56,7 @@ proc tree_points {skip} {
             }
             set box [$iterm getBBox]
             set arrival [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] arrival_max_rise]
-            lappend points [list $net $arrival [$box xCenter] [$box yCenter] $source]
+            lappend points [list $net $arrival [$box xCenter] [$box yCenter] $source $leaf]
         }
     }
     return $points
@@ -60,7 +68,6 @@ proc tree_points {skip} {
 # they have setup to spare. Both gates of a bank share one tap, so that rclk and
 # wclk stay together.
 set lead 70.0
-set distance_cost [expr {0.3 / [$block getDbUnitsPerMicron]}]
 set macro_gates {}
 set macro_sources {}
 set gates [open $::env(RESULTS_DIR)/4_macro_clock_gates.txt]
@@ -98,26 +105,46 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# a tap on the tree of the macro's own clock, never another clock's
-proc nearest_tap {taps source target x y cost_per_unit} {
+# a tap on the tree of the macro's own clock, never another clock's. The wire
+# from the tap point to the gates is costed as its delay at the slow corner
+# (0.2 ps a um and 0.009 ps a um2, fitted on placement estimates), and no
+# longer than 80 um, so that the gates' CLK pins keep a usable slew. A net
+# above the leaves costs 20 ps more and takes one macro at most: with
+# several, the subtree below it came 40 ps late and the skew rose from 93 to
+# 137 ps.
+proc nearest_tap {taps source target x y macro} {
+    global tap_users
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
     foreach tap $taps {
-        lassign $tap net arrival tap_x tap_y tap_source
-        if {$tap_source ne $source} {
+        lassign $tap net arrival tap_x tap_y tap_source leaf
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$tap_source ne $source || $distance > 80.0} {
             continue
         }
-        set cost [expr {abs($arrival - $target) + $cost_per_unit * (abs($tap_x - $x) + abs($tap_y - $y))}]
+        if {!$leaf && [dict exists $tap_users $net] && [dict get $tap_users $net] ne $macro} {
+            continue
+        }
+        set wire [expr {0.2 * $distance + 0.009 * $distance * $distance}]
+        set cost [expr {abs($arrival + $wire - $target) + 0.05 * $distance + ($leaf ? 0.0 : 20.0)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $arrival]
         }
     }
     if {$best eq ""} {
-        utl::error FLW 974 "no tap on the tree of $source"
+        utl::error FLW 974 "no tap on the tree of $source within 80 um of the clock gates of $macro"
     }
     return [lrange $best 1 2]
 }
 
-proc hang_gates {gate_names net} {
+proc hang_gates {gate_names net macro} {
+    global tap_users
+    foreach {used user} $tap_users {
+        if {$user eq $macro} {
+            dict unset tap_users $used
+        }
+    }
+    dict set tap_users $net $macro
     set block [ord::get_db_block]
     foreach gate_name $gate_names {
         set input [[$block findInst $gate_name] findITerm CLK]
@@ -128,12 +155,21 @@ proc hang_gates {gate_names net} {
     }
 }
 
-# gates first, on a tap guessed with 100 ps for the gate and its wires
+# taps are chosen with the platform's clock wire resistance, with which the
+# clock report's leads have matched those on extracted parasitics; M5's, with
+# which the tree is built and repaired, makes a 50 um wire 20 ps faster
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# the hook runs inside a procedure, so the record of taps in use is global
+set ::tap_users {}
+
+# gates first, on a tap guessed with 70 ps for the gate and its wires
 set all_gates {}
 dict for {inst_name gate_list} $macro_gates {
     lappend all_gates {*}[lmap entry $gate_list {lindex $entry 0}]
 }
-set taps [tree_points $all_gates]
+set taps [tree_points $tree_nets $all_gates]
 set entries {}
 dict for {inst_name gate_list} $macro_gates {
     set gate_names [lmap entry $gate_list {lindex $entry 0}]
@@ -145,16 +181,16 @@ dict for {inst_name gate_list} $macro_gates {
         incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $gate_names]}]
         incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $gate_names]}]
     }
-    lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 100.0}] \
-        $x $y $distance_cost] net arrival
-    hang_gates $gate_names $net
+    lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 70.0}] \
+        $x $y $inst_name] net arrival
+    hang_gates $gate_names $net $inst_name
     dict set entries $inst_name [list $gate_names $clock_pins $x $y]
 }
 
 # then each tap moved by the measured delay of gate and wires, five rounds
 for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
-    set taps [tree_points $all_gates]
+    set taps [tree_points $tree_nets $all_gates]
     dict for {inst_name entry} $entries {
         lassign $entry gate_names clock_pins x y
         set flops [driver_mean $inst_name]
@@ -164,8 +200,8 @@ for {set round 0} {$round < 5} {incr round} {
             continue
         }
         set target [expr {$flops - $lead - ($clocked - $tap_arrival)}]
-        lassign [nearest_tap $taps [dict get $macro_sources $inst_name] $target $x $y $distance_cost] net arrival
-        hang_gates $gate_names $net
+        lassign [nearest_tap $taps [dict get $macro_sources $inst_name] $target $x $y $inst_name] net arrival
+        hang_gates $gate_names $net $inst_name
     }
 }
 estimate_parasitics -placement
@@ -182,6 +218,7 @@ dict for {inst_name entry} $entries {
 }
 
 # timing repair at both corners, once the port budgets follow the tree
+set_wire_rc -clock -layer M5
 source $::env(KANO_SDC)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
