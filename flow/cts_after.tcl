@@ -105,54 +105,95 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# a tap on the tree of the macro's own clock, never another clock's. The wire
-# from the tap point to the gates is costed as its delay at the slow corner
-# (0.2 ps a um and 0.009 ps a um2, fitted on placement estimates), and no
-# longer than 80 um, so that the gates' CLK pins keep a usable slew. A net
-# above the leaves costs 20 ps more and takes one macro at most: with
-# several, the subtree below it came 40 ps late and the skew rose from 93 to
-# 137 ps.
+# a tap on the tree of the macro's own clock, never another clock's. The gates
+# stand beside the macro's clock pins, and the tree points early enough for the
+# lead are upper-level nets 20 to 110 um away. Release 1.1's first trial hung
+# the gates on the tree net itself: that wire then loaded the net, a subtree
+# under an upper net came 40 ps late, and the register skew rose from 93 to
+# 137 ps. So each macro has a tap buffer that stands at the tree point and
+# drives the wire to its gates, and the tree net sees one buffer input. Past
+# 55 um the wire gives the gates' CLK pins over 80 ps of slew at the slow
+# corner, so a second buffer repeats it halfway. The wire, with the slew it
+# adds at the gates, is costed as its delay at the slow corner, 0.28 ps a um
+# and 0.0017 ps a um2 (fitted on placement estimates from 20 to 80 um), and a
+# repeater as 30 ps. A tree net may feed several tap buffers, since each adds
+# about one fF.
+set ::repeat_after 55.0
+proc branch_delay {distance} {
+    if {$distance <= $::repeat_after} {
+        return [expr {0.28 * $distance + 0.0017 * $distance * $distance}]
+    }
+    set half [expr {$distance / 2.0}]
+    expr {30.0 + 2.0 * (0.28 * $half + 0.0017 * $half * $half)}
+}
+
 proc nearest_tap {taps source target x y macro} {
-    global tap_users
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y tap_source leaf
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        if {$tap_source ne $source || $distance > 80.0} {
+        if {$tap_source ne $source || $distance > 2.0 * $::repeat_after} {
             continue
         }
-        if {!$leaf && [dict exists $tap_users $net] && [dict get $tap_users $net] ne $macro} {
-            continue
-        }
-        set wire [expr {0.2 * $distance + 0.009 * $distance * $distance}]
-        set cost [expr {abs($arrival + $wire - $target) + 0.05 * $distance + ($leaf ? 0.0 : 20.0)}]
+        set cost [expr {abs($arrival + [branch_delay $distance] - $target) + 0.05 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival]
+            set best [list $cost $net $arrival $tap_x $tap_y $distance]
         }
     }
     if {$best eq ""} {
-        utl::error FLW 974 "no tap on the tree of $source within 80 um of the clock gates of $macro"
+        utl::error FLW 974 "no tap on the tree of $source within [expr {2.0 * $::repeat_after}] um of the clock gates of $macro"
     }
-    return [lrange $best 1 2]
+    return [lrange $best 1 end]
 }
 
-proc hang_gates {gate_names net macro} {
-    global tap_users
-    foreach {used user} $tap_users {
-        if {$user eq $macro} {
-            dict unset tap_users $used
-        }
-    }
-    dict set tap_users $net $macro
+# the tap buffer goes to the tree point and joins its net; past the repeat
+# length a repeater stands halfway to the gates, and it goes again when the
+# tap comes nearer
+proc move_tap {macro net tap_x tap_y distance} {
+    global entries tap_master
     set block [ord::get_db_block]
-    foreach gate_name $gate_names {
-        set input [[$block findInst $gate_name] findITerm CLK]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
+    set entry [dict get $entries $macro]
+    set buffer [dict get $entry buffer]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
     }
+    $input connect $net
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+
+    set tap_net [[$buffer findITerm Y] getNet]
+    set repeater [dict get $entry repeater]
+    set gate_inputs [lmap gate_name [dict get $entry gates] {[$block findInst $gate_name] findITerm CLK}]
+    if {$distance > $::repeat_after} {
+        if {$repeater eq ""} {
+            set name [$buffer getName]_repeater
+            set repeater [odb::dbInst_create $block $tap_master $name]
+            set repeated_net [odb::dbNet_create $block $name]
+            $repeated_net setSigType CLOCK
+            [$repeater findITerm Y] connect $repeated_net
+            foreach gate_input $gate_inputs {
+                $gate_input disconnect
+                $gate_input connect $repeated_net
+            }
+            [$repeater findITerm A] connect $tap_net
+            dict set entry repeater $repeater
+        }
+        $repeater setLocation [expr {($tap_x + [dict get $entry x]) / 2}] [expr {($tap_y + [dict get $entry y]) / 2}]
+        $repeater setPlacementStatus PLACED
+    } elseif {$repeater ne ""} {
+        set repeated_net [[$repeater findITerm Y] getNet]
+        foreach gate_input $gate_inputs {
+            $gate_input disconnect
+            $gate_input connect $tap_net
+        }
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $repeated_net
+        dict set entry repeater ""
+    }
+    dict set entry distance $distance
+    dict set entries $macro $entry
 }
 
 # taps are chosen with the platform's clock wire resistance, with which the
@@ -161,16 +202,18 @@ proc hang_gates {gate_names net macro} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# the hook runs inside a procedure, so the record of taps in use is global
-set ::tap_users {}
+# the hook runs inside a procedure, so the records are global
+set ::entries {}
+set ::tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
-# gates first, on a tap guessed with 70 ps for the gate and its wires
+# tap buffers first, on a tap guessed with 90 ps for buffer and gate and the
+# wire between them
 set all_gates {}
 dict for {inst_name gate_list} $macro_gates {
     lappend all_gates {*}[lmap entry $gate_list {lindex $entry 0}]
 }
 set taps [tree_points $tree_nets $all_gates]
-set entries {}
+set index 0
 dict for {inst_name gate_list} $macro_gates {
     set gate_names [lmap entry $gate_list {lindex $entry 0}]
     set clock_pins [lmap entry $gate_list {string cat $inst_name / [lindex $entry 1]}]
@@ -181,41 +224,79 @@ dict for {inst_name gate_list} $macro_gates {
         incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $gate_names]}]
         incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $gate_names]}]
     }
-    lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 70.0}] \
-        $x $y $inst_name] net arrival
-    hang_gates $gate_names $net $inst_name
-    dict set entries $inst_name [list $gate_names $clock_pins $x $y]
+    lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 90.0}] \
+        $x $y $inst_name] net arrival tap_x tap_y distance
+    set buffer [odb::dbInst_create $block $::tap_master macro_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm Y] connect $tap_net
+    foreach gate_name $gate_names {
+        set clock_input [[$block findInst $gate_name] findITerm CLK]
+        if {[$clock_input getNet] ne "NULL"} {
+            $clock_input disconnect
+        }
+        $clock_input connect $tap_net
+    }
+    dict set ::entries $inst_name [dict create buffer $buffer repeater "" gates $gate_names pins $clock_pins \
+        x $x y $y distance 0.0]
+    move_tap $inst_name $net $tap_x $tap_y $distance
+    incr index
 }
 
-# then each tap moved by the measured delay of gate and wires, five rounds
-for {set round 0} {$round < 5} {incr round} {
+# then each tap moved by the measured delay of its branch and gates, eight
+# rounds; a new point's branch is costed against the one measured. Each
+# macro keeps the tap that came nearest the lead in any round, since a
+# branch's delay shifts with the slew at its tree point and the place of its
+# repeater.
+set best_taps {}
+for {set round 0} {$round <= 8} {incr round} {
     estimate_parasitics -placement
-    set taps [tree_points $tree_nets $all_gates]
-    dict for {inst_name entry} $entries {
-        lassign $entry gate_names clock_pins x y
+    dict for {inst_name entry} $::entries {
         set flops [driver_mean $inst_name]
-        set clocked [mean_arrival $clock_pins]
-        set tap_arrival [mean_arrival [lmap gate_name $gate_names {string cat $gate_name /CLK}]]
-        if {abs($flops - $clocked - $lead) < 10.0} {
+        set clocked [mean_arrival [dict get $entry pins]]
+        set buffer [dict get $entry buffer]
+        set tap_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        set miss [expr {abs($flops - $clocked - $lead)}]
+        if {![dict exists $best_taps $inst_name] || $miss < [lindex [dict get $best_taps $inst_name] 0]} {
+            set box [$buffer getBBox]
+            dict set best_taps $inst_name [list $miss [[$buffer findITerm A] getNet] [$box xMin] [$box yMin] \
+                [dict get $entry distance]]
+        }
+        if {$miss < 5.0 || $round == 8} {
             continue
         }
-        set target [expr {$flops - $lead - ($clocked - $tap_arrival)}]
-        lassign [nearest_tap $taps [dict get $macro_sources $inst_name] $target $x $y $inst_name] net arrival
-        hang_gates $gate_names $net $inst_name
+        set target [expr {$flops - $lead - ($clocked - $tap_arrival - [branch_delay [dict get $entry distance]])}]
+        lassign [nearest_tap $taps [dict get $macro_sources $inst_name] $target [dict get $entry x] [dict get $entry y] \
+            $inst_name] net arrival tap_x tap_y distance
+        move_tap $inst_name $net $tap_x $tap_y $distance
     }
 }
-estimate_parasitics -placement
-dict for {inst_name entry} $entries {
-    lassign $entry gate_names clock_pins
-    set net [[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet]
-    foreach clock_pin $clock_pins {
-        utl::info FLW 972 [format "%s clock at %.1f ps from %s, its driving flops at %.1f ps." $clock_pin \
-            [get_property [get_pins $clock_pin] arrival_max_rise] [$net getName] [driver_mean $inst_name]]
+dict for {inst_name best} $best_taps {
+    lassign $best miss net tap_x tap_y distance
+    set buffer [dict get [dict get $::entries $inst_name] buffer]
+    if {[[$buffer findITerm A] getNet] ne $net} {
+        move_tap $inst_name $net $tap_x $tap_y $distance
     }
-    foreach gate_name $gate_names {
+}
+global_connect
+estimate_parasitics -placement
+dict for {inst_name entry} $::entries {
+    set buffer [dict get $entry buffer]
+    set net [[$buffer findITerm A] getNet]
+    set through [$buffer getName]
+    if {[dict get $entry repeater] ne ""} {
+        append through " and [[dict get $entry repeater] getName]"
+    }
+    foreach clock_pin [dict get $entry pins] {
+        utl::info FLW 972 [format "%s clock at %.1f ps from %s through %s, %.1f um, its driving flops at %.1f ps." \
+            $clock_pin [get_property [get_pins $clock_pin] arrival_max_rise] [$net getName] $through \
+            [dict get $entry distance] [driver_mean $inst_name]]
+    }
+    foreach gate_name [dict get $entry gates] {
         [$block findInst $gate_name] setPlacementStatus PLACED
     }
 }
+detailed_placement
 
 # timing repair at both corners, once the port budgets follow the tree
 set_wire_rc -clock -layer M5
