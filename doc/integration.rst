@@ -641,6 +641,15 @@ The shift simulation (``scripts/scan_shift.py``) drove both clocks from one
 source and carried a 96-bit pattern through all nine chains of run 13's final
 netlist, with the inversion as in the table. No test patterns exist.
 
+The SRAM macros' clock gates are closed in ``shift`` (their enables are ANDed
+with the inverse of ``scan_en``), so shift itself neither writes a macro nor
+draws SRAM clock power. The macros' contents do not survive a scan session,
+though: on the first ``func`` edges after shift the gates follow the enables
+that were shifted in, so a bank or the kernel table can take a stray write
+before ``rst_n`` clears the control flops. The banks are cleared by the
+128-cycle clear after ``rst_n``. The kernel table must be loaded again over APB
+after any scan session, before records are sent (interface, Kernel table).
+
 
 Timing models
 -------------

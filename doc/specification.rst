@@ -492,10 +492,25 @@ every figure that rests on them, timing at the macro pins and all SRAM power,
 is an estimate.
 
 The macros have about 750 live inputs (80 per bank and 106 on the table), and
-each needs about 63 ps of hold at the fast corner. Their clock pins are taken
-from the register tree after clock tree synthesis, about 60 ps ahead of the
-flops that drive them. This removes most of the several thousand hold buffers
-that the inputs would otherwise need, and the inputs have setup slack to spare.
+each needs about 63 ps of hold at the fast corner. Their clock pins are
+clocked about 70 ps (slow corner) ahead of the mean of the flops that drive
+them. This removes most of the several thousand hold buffers that the inputs
+would otherwise need, and the inputs have setup slack to spare.
+
+Each macro's clock gates (see `Clock gating`_) stand beside its clock pins,
+just outside the pin channel's placement blockage: west of each bank and east
+of the mirrored kernel table. They are ICGx4, which gives about 45 ps of slew
+at a 25 fF clock pin at TT against the 60 ps limit; the ICGx2 that synthesis
+picks gives about 80 ps. The gates are kept off the clock while the register
+tree is built. Then each macro's gates hang on a branch of their own from a
+point of the tree early enough for the lead, 20 to 110 um away: a tap buffer
+(BUFx8) at the tree point drives the wire to the gates, and past 55 um a
+second buffer repeats it halfway. The tree net thus sees one buffer input.
+When the gates hung on the tree net directly, their wire loaded it, a subtree
+came 40 ps late and the register skew at the slow corner rose from 101 to
+130 ps. Both gates of a bank share one branch, so ``rclk`` and ``wclk`` stay
+within a few ps of each other. The tree point is chosen on measured delay in
+eight rounds (``flow/cts_after.tcl``).
 
 
 Floorplan

@@ -168,9 +168,8 @@ proc move_tap {macro net tap_x tap_y distance} {
     set gate_inputs [lmap gate_name [dict get $entry gates] {[$block findInst $gate_name] findITerm CLK}]
     if {$distance > $::repeat_after} {
         if {$repeater eq ""} {
-            set name [$buffer getName]_repeater
-            set repeater [odb::dbInst_create $block $tap_master $name]
-            set repeated_net [odb::dbNet_create $block $name]
+            set repeater [odb::dbInst_create $block $tap_master [$buffer getName]_repeater]
+            set repeated_net [odb::dbNet_create $block [$tap_net getName]_repeated]
             $repeated_net setSigType CLOCK
             [$repeater findITerm Y] connect $repeated_net
             foreach gate_input $gate_inputs {
@@ -227,7 +226,8 @@ dict for {inst_name gate_list} $macro_gates {
     lassign [nearest_tap $taps [dict get $macro_sources $inst_name] [expr {[driver_mean $inst_name] - $lead - 90.0}] \
         $x $y $inst_name] net arrival tap_x tap_y distance
     set buffer [odb::dbInst_create $block $::tap_master macro_clock_tap_$index]
-    set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
+    # a net never shares an instance's name, which a Verilog reader refuses
+    set tap_net [odb::dbNet_create $block macro_clock_branch_$index]
     $tap_net setSigType CLOCK
     [$buffer findITerm Y] connect $tap_net
     foreach gate_name $gate_names {

@@ -35,6 +35,14 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
     read_spef $eco_spef
 }
 
+# the constraints again, now on extracted parasitics: the port delays count
+# from the register nearest the clock's mean arrival, and on the stage's
+# estimates another register is chosen than at sign-off. In run 15 that hid a
+# hold miss of 4.6 ps from scan_in[0] to the first flop of chain 0, which the
+# ECO saw as +5.4 ps.
+source $::env(KANO_SDC)
+set_propagated_clock [all_clocks]
+
 proc eco_twin {master faster} {
     set name [$master getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base vt]} {
