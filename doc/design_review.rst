@@ -186,3 +186,61 @@ A later review of the plan, made the same way, found three further faults.
        as closed from the first edge that samples ``rst_n`` low.
      - ``test=main_reset``
      - Passes at d05d2c6. Placed slack of ``s_axis_tready`` +102.2 ps (run 6)
+
+Release 1.1, which gates the SRAM macros' clocks, was reviewed the same way
+from the requirements, the specification and the plan for the gates. The
+review found three faults.
+
+.. list-table:: Release 1.1 review
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R13
+     - The first record into an idle block: in cycle 2 the walker's channel
+       is taken into an empty fetch stage and reads its v word, but a table
+       gate opened by the fetch stage's valid bits is closed, so the table
+       gets no edge, the stale word is captured as the row taps, and the v tag
+       then reuses it for later channels. With the looser condition (walker
+       or fetch stage valid) the table clock runs in every cycle at full load
+       and the saving is lost.
+     - high
+     - The table gate's enable is the fetch enable written on six flops:
+       (fetched valid and first and u read) or (channel valid and v read and
+       not (fetched valid and current valid)), or ``access_enable``.
+     - The locked bench (its quarter-load run enters an idle fetch stage on
+       every record); ``tests/macroclock``, which requires a clock edge at
+       every macro access and is seen to fail on a copy whose table gate
+       uses the fetch stage's valid bit alone
+     - Bench 16 of 16 and ``tests/macroclock`` pass at 7f516a7 (every pin's edges equal its accesses); the check fails on the bad copy with 121 kernel table misses in the quarter run
+   * - R14
+     - The flow moves every clock gate to the centre of its loads, which for
+       a macro gate is under the macro, and the pin channel is a placement
+       blockage. The kernel table's gate then lands about 50 um from its
+       clock pin on the mirrored table's east edge: 33 to 35 fF on an ICGx2,
+       about 65 ps of slew at TT against the 60 ps clock-pin limit.
+     - medium
+     - The macro gates are left out of that step and placed just outside the
+       channel blockage beside the clock pins (west of the banks, east of the
+       table), and are ICGx4.
+     - Sign-off's clock-pin slew at TT; the clock report's gate positions and
+       pin slews
+     - Run 15: gates 3.9 to 5.1 um from their pins, macro clock pin slew at most 44.4 ps at TT on extracted parasitics; sign-off ``clocks`` passes
+   * - R15
+     - After scan shift, the first ``func`` edges see scanned
+       ``access_enable`` and ``access_write`` and scanned bank enables, with
+       the gates following them, so the kernel table can take a stray write
+       before ``rst_n`` clears the control flops. The plan claimed its
+       contents survive.
+     - low
+     - The claim is dropped. The banks are cleared after ``rst_n``, and the
+       kernel table must be loaded again after any scan session.
+     - The specification (Modes and scan), the interface (Kernel table) and
+       the integration notes (Scan); no test, since shift into ``func``
+       capture is not simulated
+     - Stated in all three documents

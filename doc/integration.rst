@@ -5,10 +5,13 @@ Kano-GRD is hardened as one flat ASAP7 block with nine SRAM macros. It runs on
 a 1.1 GHz main clock (``clk``) and a 200 MHz APB clock (``pclk``), takes
 records on its west edge, streams flushes out of its east edge below a notch
 in its north-east corner, and has APB, scan, clocks and resets on its south
-edge. Figures in this document are from run 13 (commit 5cb3eb3, release 1.0),
-a clean rebuild whose routed block passes sign-off in both modes (``func`` and
-``shift``) at SS, TT and FF. Run 14 (commit b10a13e, release 1.0.1) rebuilt
-the same block exactly, and the timing models and interface arcs are its own.
+edge. Every table names the run that made it. The supply drop, the clocks
+and power are from run 15 (release 1.1, whose SRAM macro clocks are gated),
+which passes sign-off in both modes (``func`` and ``shift``) at SS, TT and FF.
+The outline, pins, supply pins, layers, crossings and scan chains are from
+run 13 (commit 5cb3eb3, release 1.0) and were not redrawn for release 1.1,
+whose floorplan, pins and power grid are unchanged; the timing models' method
+and the interface arcs are from run 14 (commit b10a13e, release 1.0.1).
 The function at the ports is specified in the interface document.
 
 ``make handoff`` writes the views below from the routed database, and
@@ -205,10 +208,10 @@ The specification limits static drop inside the block to 3% of 0.7 V (21 mV)
 on each rail, measured from the M9 pins with every pin shape held at the ideal
 supply. The limit is the block's own. The drop in the chip grid above the pins
 is outside it and adds to it, so the chip budgets that drop separately. With
-the full-load power of 110.2 mW at TT, run 13 measured the drops below
+the full-load power of 108.1 mW at TT, run 15 measured the drops below
 (sign-off ``ir`` check).
 
-.. list-table:: Static drop (run 13)
+.. list-table:: Static drop (run 15)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -217,13 +220,13 @@ the full-load power of 110.2 mW at TT, run 13 measured the drops below
      - Limit
      - Worst point
    * - VDD
-     - 1.22% (8.51 mV)
+     - 1.34% (9.37 mV)
      - 3% (21 mV)
-     - ``macro_clock_buffer_7`` at (199.26, 62.37)
+     - A bank 6 accumulator flop at (159.651, 39.69)
    * - VSS
-     - 1.24% (8.69 mV)
+     - 1.89% (13.3 mV)
      - 3% (21 mV)
-     - A bank 3 accumulator flop at (139.617, 68.04)
+     - A bank 3 accumulator flop at (139.725, 68.04)
 
 The chip grid must reach every M9 pin shape of both nets from above, the bank
 straps included, through V9 from the Pad layer. The drop was computed with every
@@ -234,7 +237,7 @@ resistance of the M9 straps themselves falls in the chip's share, and the chip
 grid must tap each shape at short intervals. The specification (Power grid)
 puts the drop along a core strap at 2.2 mV when it is fed every 20 um and
 14 mV when it is fed every 50 um. At full load the block draws about 157 mA on
-each rail (110.17 mW at 0.7 V, of which 81.68 mW is the SRAM estimate, see
+each rail (108.08 mW at 0.7 V, of which 79.44 mW is the SRAM estimate, see
 `Power`_).
 
 
@@ -288,10 +291,14 @@ Clocks
 first table gives the insertion delay from the clock pin to every flop on the
 clock, as the late rising arrival with the constraints' 5% derate on extracted
 parasitics, one corner in each OpenROAD session (``scripts/clock_report.tcl``).
-The nine macro clock pins are left out. They are taken from the tree ahead of
-the flops that drive them (see the specification, Memories).
+The nine macros' clock pins are left out. Each takes the clock through its
+own clock gate, on a branch from an early point of the tree, about 70 ps (SS)
+ahead of the flops that drive it (see the specification, Memories); in run 15
+the lead is 60.6 to 80.7 ps at SS and 32.7 to 45.9 ps at FF. The clock gates
+open only in cycles in which the macro is read or written, so a chip-level
+clock check that expects a free-running clock at a macro pin does not apply.
 
-.. list-table:: Insertion delay to the flops in ps (run 13)
+.. list-table:: Insertion delay to the flops in ps (run 15)
    :header-rows: 1
    :widths: 14 14 12 12 12 12 24
 
@@ -304,45 +311,45 @@ the flops that drive them (see the specification, Memories).
      - Flops
    * - ``clk``
      - SS
-     - 237.8
-     - 289.6
-     - 341.3
-     - 103.5
+     - 230.4
+     - 289.3
+     - 334.2
+     - 103.8
      - 6,828
    * - ``clk``
      - TT
-     - 175.5
-     - 211.3
-     - 245.8
-     - 70.2
+     - 168.0
+     - 211.7
+     - 244.1
+     - 76.1
      - 6,828
    * - ``clk``
      - FF
-     - 138.3
-     - 166.8
-     - 194.5
-     - 56.2
+     - 132.5
+     - 167.5
+     - 194.2
+     - 61.7
      - 6,828
    * - ``pclk``
      - SS
-     - 167.9
-     - 184.3
-     - 189.9
-     - 22.0
+     - 169.6
+     - 186.9
+     - 192.1
+     - 22.5
      - 261
    * - ``pclk``
      - TT
-     - 123.6
-     - 135.9
-     - 140.5
-     - 16.9
+     - 124.9
+     - 137.8
+     - 142.2
+     - 17.3
      - 261
    * - ``pclk``
      - FF
-     - 98.0
-     - 108.0
-     - 112.6
-     - 14.6
+     - 98.9
+     - 109.6
+     - 113.7
+     - 14.8
      - 261
 
 Port budgets count from the clock's mean arrival at its registers. Each
@@ -352,7 +359,7 @@ Sign-off holds every port register, a flop that takes or drives a port, within
 5% of the period of that mean. The second table is from sign-off's ``clocks``
 check in ``func`` (406 port registers on ``clk``, 249 on ``pclk``).
 
-.. list-table:: Mean clock arrival and port registers in ps (run 13)
+.. list-table:: Mean clock arrival and port registers in ps (run 15)
    :header-rows: 1
    :widths: 14 14 24 28 20
 
@@ -363,33 +370,33 @@ check in ``func`` (406 port registers on ``clk``, 249 on ``pclk``).
      - Limit
    * - ``clk``
      - SS
-     - 270.2
-     - 39.0
+     - 269.7
+     - 27.0
      - 45.45
    * - ``clk``
      - TT
-     - 197.4
-     - 26.7
+     - 197.6
+     - 17.8
      - 45.45
    * - ``clk``
      - FF
-     - 156.0
-     - 19.9
+     - 156.6
+     - 12.9
      - 45.45
    * - ``pclk``
      - SS
-     - 171.8
-     - 13.3
+     - 174.3
+     - 14.4
      - 250
    * - ``pclk``
      - TT
-     - 126.9
-     - 10.2
+     - 128.7
+     - 10.9
      - 250
    * - ``pclk``
      - FF
-     - 101.0
-     - 8.4
+     - 102.5
+     - 9.1
      - 250
 
 To balance an interface, the chip delivers the clock to the block's pin
@@ -834,10 +841,10 @@ Power
 
 Power is measured at TT on the routed netlist with extracted parasitics, from
 the activity of three testbench runs, each over a window that leaves out the
-kernel table load and the flush. Figures are from run 13 (sign-off ``power``
+kernel table load and the flush. Figures are from run 15 (sign-off ``power``
 runs and ``scripts/power_ratios.py``).
 
-.. list-table:: Power at TT in mW (run 13)
+.. list-table:: Power at TT in mW (run 15)
    :header-rows: 1
    :widths: 26 18 12 18 14 12
 
@@ -849,34 +856,35 @@ runs and ``scripts/power_ratios.py``).
      - Cells against full load
    * - Full
      - ``test=workload``
-     - 110.17
-     - 81.68
-     - 28.49
+     - 108.08
+     - 79.44
+     - 28.65
      - 100%
    * - Quarter (records in one slot in four)
      - ``test=quarter``
-     - 89.34
-     - 81.14
-     - 8.19
-     - 28.8%
+     - 50.99
+     - 42.85
+     - 8.14
+     - 28.4%
    * - Idle
      - ``test=idle``
-     - 82.15
-     - 80.97
-     - 1.18
-     - 4.1%
+     - 31.71
+     - 30.66
+     - 1.05
+     - 3.6%
 
-The macro figure is an estimate. At full load it is 52.18 mW of the fake
-macros' Liberty power plus the specification's per-macro figures (3.5 mW for
-each bank and 1.5 mW for the kernel table, 29.5 mW in all), which sign-off
-adds in every run, idle included. It hardly changes with load because the
-macros' clock pins take ``clk`` ungated and their Liberty charges energy on
-every clock edge, whether or not the macro is read or written. That part,
-50.3 mW in all three runs, is the macros' clocks running every cycle
-(specification, Power). The activity comes from simulation without cell
-delays, so glitch power is left out. The specification's limits on
-standard-cell power, idle at most 15% and quarter load at most 40% of full
-load, are met.
+The macro figure is an estimate: the fake macros' Liberty power plus the
+specification's per-macro figures (3.5 mW for each bank and 1.5 mW for the
+kernel table, 29.5 mW in all), which sign-off adds in every run, idle
+included. The macros' Liberty charges 1.345 pJ on every edge of a clock pin,
+so each macro clock pin has a clock gate that passes only the edges of cycles
+with an access. In run 15 the banks' clock pins rise in every cycle at full
+load, in one cycle in four at quarter load and never at idle, and the kernel
+table's in 23.6%, 6.0% and 0% of cycles. Release 1.0 (run 13), whose macro
+clocks ran in every cycle, drew 110.17, 89.34 and 82.15 mW. The activity comes
+from simulation without cell delays, so glitch power is left out. The
+specification's limits on standard-cell power, idle at most 15% and quarter
+load at most 40% of full load, are met.
 
 
 What was not checked
@@ -895,9 +903,13 @@ What was not checked
   cells' pins and extracted no device.
 * The drop is static, with ideal supplies at the M9 pins. Dynamic drop and
   electromigration were not judged.
-* The margins are small. Setup slack is +20.3 ps at SS and hold slack
-  +3.8 ps at FF, and the farthest ``clk`` port register lies 39.0 ps from the
-  mean, of the 45.45 ps allowed.
+* The margins are small. Setup slack is +25.1 ps at SS and hold slack
+  +4.5 ps at FF, and the farthest ``clk`` port register lies 27.0 ps from the
+  mean, of the 45.45 ps allowed (run 15).
+* The timing models' method and the interface arc tables were written for
+  release 1.0.1 (run 14). Release 1.1's models were made and read back the
+  same way in run 15, with every port's model slack equal to flat, but the
+  arc tables were not redrawn from them.
 * Scan was simulated for shift alone. No test patterns exist, so fault
   coverage is not known.
 * The handshake guard after ``apb_presetn`` was simulated at the planned clock

@@ -508,7 +508,7 @@ point of the tree early enough for the lead, 20 to 110 um away: a tap buffer
 second buffer repeats it halfway. The tree net thus sees one buffer input.
 When the gates hung on the tree net directly, their wire loaded it, a subtree
 came 40 ps late and the register skew at the slow corner rose from 101 to
-130 ps. Both gates of a bank share one branch, so ``rclk`` and ``wclk`` stay
+130 ps (a trial before run 15, recorded with it). Both gates of a bank share one branch, so ``rclk`` and ``wclk`` stay
 within a few ps of each other. The tree point is chosen on measured delay in
 eight rounds (``flow/cts_after.tcl``).
 
@@ -689,6 +689,36 @@ run 13 gave the same. The clock edges of cycles without an access, 50.3 mW of
 the macros' 81.0 mW at idle, are the reason for those gates (see `Clock
 gating`_). Each gate removes its macro's clock edges in cycles without an
 access. The 29.5 mW added by sign-off does not depend on the clocks and stays.
+
+Run 15, with the gates, gives the power below. The banks' clock pins rise in
+every cycle at full load, in one cycle in four at quarter load and never at
+idle, and the kernel table's in 23.6%, 6.0% and 0% of cycles, so the macros'
+clock power falls from 50.3 mW in every run to 48.1, 12.0 and 0 mW.
+
+.. list-table:: Power at TT with the macro clock gates, run 15 (mW)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Load
+     - Block
+     - Standard cells
+     - Macros
+     - Block in run 12
+   * - Full
+     - 108.08
+     - 28.65
+     - 79.44
+     - 110.17
+   * - Quarter
+     - 50.99
+     - 8.14
+     - 42.85
+     - 89.34
+   * - Idle
+     - 31.71
+     - 1.05
+     - 30.66
+     - 82.15
 
 
 Power grid

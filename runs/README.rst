@@ -164,3 +164,13 @@ on, WNS, TNS and hold are sign-off's, on extracted parasitics at every corner
      - 0 (router and sign-off)
      - 6,985.0 (sign-off cell area)
      - `14-release-1.0.1.rst <14-release-1.0.1.rst>`_
+   * - 15
+     - 9b42077, views aba2c05
+     - release 1.1: macro clock gates, routed, power runs, SIGNOFF PASS at the release bars
+     - +25.1 (sign-off, SS)
+     - 0
+     - +4.5 ps at FF
+     - 0
+     - 0 (router and sign-off)
+     - 6,979.8 (sign-off cell area)
+     - `15-release-1.1.rst <15-release-1.1.rst>`_
