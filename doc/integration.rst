@@ -10,8 +10,9 @@ and power are from run 15 (release 1.1, whose SRAM macro clocks are gated),
 which passes sign-off in both modes (``func`` and ``shift``) at SS, TT and FF.
 The outline, pins, supply pins, layers, crossings and scan chains are from
 run 13 (commit 5cb3eb3, release 1.0) and were not redrawn for release 1.1,
-whose floorplan, pins and power grid are unchanged; the timing models' method
-and the interface arcs are from run 14 (commit b10a13e, release 1.0.1).
+whose floorplan, pins and power grid are unchanged. The timing models and the
+interface arcs are from run 16, the clean rebuild of release 1.1 (commit
+d7bf527), whose every flow and sign-off figure equals run 15's.
 The function at the ports is specified in the interface document.
 
 ``make handoff`` writes the views below from the routed database, and
@@ -746,94 +747,22 @@ that the pin asks of its data, counted from the clock's edge at the top's
 clock port, which the constraints drive as they drive every input.
 A negative setup time means that data may arrive after that edge, because the
 block's own tree delays the capture. For an output, the arcs are the latest
-and earliest change after that edge. Every bus is given by its worst bit, and
-every table is in ``func``.
+and earliest change after that edge. A bus's row gives the largest late arc
+and the smallest early arc over its bits, and the worst slack of any bit. For
+an output that smallest early arc is the worst bit's; for an input it is the
+least hold that any bit asks, and each bit's own hold time is in the models.
+Every table is in ``func``.
 
-.. csv-table:: Interface arcs and port slacks at SS (0.63 V, 100 C), in ps
-   :header: "Port", "Bits", "Clock", "Arc, late", "Arc, early", "Setup, model", "Setup, flat", "Hold, model", "Hold, flat"
-   :widths: 20 8 10 10 10 10 10 10 10
-
-   "``apb_paddr``", "12", "pclk", "580.0", "5.2", "1585.6", "1585.6", "107.4", "107.4"
-   "``apb_penable``", "1", "pclk", "688.9", "-18.2", "1476.6", "1476.6", "169.7", "169.7"
-   "``apb_prdata``", "32", "pclk", "384.2", "253.3", "2150.2", "2150.2", "85.8", "85.8"
-   "``apb_pready``", "1", "pclk", "357.8", "305.5", "2176.6", "2176.6", "138.0", "137.9"
-   "``apb_presetn``", "1", "pclk", "696.5", "98.8", "1469.0", "1469.0", "52.7", "52.7"
-   "``apb_psel``", "1", "pclk", "690.0", "-24.3", "1475.6", "1475.6", "175.8", "175.8"
-   "``apb_pslverr``", "1", "pclk", "315.5", "269.6", "2218.9", "2218.9", "102.1", "102.1"
-   "``apb_pwdata``", "32", "pclk", "56.8", "51.3", "2108.7", "2108.7", "69.7", "69.7"
-   "``apb_pwrite``", "1", "pclk", "630.1", "3.6", "1535.4", "1535.4", "147.9", "147.9"
-   "``m_axis_tdata``", "128", "clk", "581.4", "344.7", "229.8", "229.8", "85.5", "85.5"
-   "``m_axis_tlast``", "1", "clk", "593.7", "493.4", "217.5", "217.5", "234.1", "234.1"
-   "``m_axis_tready``", "1", "clk", "212.5", "158.2", "20.3", "20.3", "85.1", "85.1"
-   "``m_axis_tvalid``", "1", "clk", "611.0", "505.1", "200.3", "200.3", "245.9", "245.8"
-   "``rst_n``", "1", "clk", "111.6", "156.9", "71.2", "71.2", "86.4", "86.3"
-   "``s_axis_tdata``", "128", "clk", "-90.4", "163.0", "273.2", "273.2", "48.3", "48.3"
-   "``s_axis_tlast``", "1", "clk", "-121.3", "191.1", "304.1", "304.1", "52.2", "52.2"
-   "``s_axis_tready``", "1", "clk", "467.0", "396.1", "294.3", "294.2", "136.8", "136.8"
-   "``s_axis_tuser``", "1", "clk", "-121.2", "190.7", "304.0", "304.0", "52.6", "52.6"
-   "``s_axis_tvalid``", "1", "clk", "43.4", "196.2", "139.4", "139.4", "47.0", "47.0"
-   "``scan_in``", "9", "clk, pclk", "-27.9", "105.7", "2193.4", "2193.4", "34.0", "34.0"
-   "``scan_out``", "9", "clk, pclk", "351.2", "306.5", "2183.2", "2183.2", "63.9", "63.9"
-
-.. csv-table:: Interface arcs and port slacks at TT (0.7 V, 25 C), in ps
-   :header: "Port", "Bits", "Clock", "Arc, late", "Arc, early", "Setup, model", "Setup, flat", "Hold, model", "Hold, flat"
-   :widths: 20 8 10 10 10 10 10 10 10
-
-   "``apb_paddr``", "12", "pclk", "392.4", "9.6", "1821.4", "1821.4", "70.1", "70.1"
-   "``apb_penable``", "1", "pclk", "462.4", "-2.9", "1751.5", "1751.5", "112.8", "112.8"
-   "``apb_prdata``", "32", "pclk", "268.8", "181.7", "2217.3", "2217.3", "55.8", "55.8"
-   "``apb_pready``", "1", "pclk", "253.1", "220.3", "2233.0", "2233.0", "94.4", "94.4"
-   "``apb_presetn``", "1", "pclk", "471.1", "76.0", "1742.8", "1742.8", "33.9", "33.9"
-   "``apb_psel``", "1", "pclk", "462.2", "-7.1", "1751.7", "1751.7", "117.0", "117.0"
-   "``apb_pslverr``", "1", "pclk", "223.2", "193.6", "2262.9", "2262.9", "67.7", "67.7"
-   "``apb_pwdata``", "32", "pclk", "30.9", "42.7", "2183.0", "2182.9", "45.7", "45.8"
-   "``apb_pwrite``", "1", "pclk", "425.2", "9.6", "1788.6", "1788.6", "100.3", "100.3"
-   "``m_axis_tdata``", "128", "clk", "408.7", "251.6", "324.5", "324.5", "60.0", "60.0"
-   "``m_axis_tlast``", "1", "clk", "415.2", "353.8", "318.1", "318.1", "162.2", "162.2"
-   "``m_axis_tready``", "1", "clk", "144.6", "112.1", "166.2", "166.2", "63.6", "63.6"
-   "``m_axis_tvalid``", "1", "clk", "430.7", "360.7", "302.5", "302.5", "169.1", "169.1"
-   "``rst_n``", "1", "clk", "64.2", "124.6", "196.5", "196.5", "51.1", "51.0"
-   "``s_axis_tdata``", "128", "clk", "-77.0", "129.9", "337.8", "337.8", "25.3", "25.3"
-   "``s_axis_tlast``", "1", "clk", "-96.3", "147.7", "357.0", "357.1", "28.0", "28.0"
-   "``s_axis_tready``", "1", "clk", "333.1", "286.8", "350.2", "350.2", "95.2", "95.2"
-   "``s_axis_tuser``", "1", "clk", "-96.1", "146.9", "356.9", "356.9", "28.7", "28.7"
-   "``s_axis_tvalid``", "1", "clk", "18.9", "149.4", "241.9", "241.9", "26.3", "26.3"
-   "``scan_in``", "9", "clk, pclk", "-21.5", "71.7", "2235.4", "2235.4", "20.8", "20.8"
-   "``scan_out``", "9", "clk, pclk", "251.8", "221.7", "2234.4", "2234.4", "41.0", "41.0"
-
-.. csv-table:: Interface arcs and port slacks at FF (0.77 V, 0 C), in ps
-   :header: "Port", "Bits", "Clock", "Arc, late", "Arc, early", "Setup, model", "Setup, flat", "Hold, model", "Hold, flat"
-   :widths: 20 8 10 10 10 10 10 10 10
-
-   "``apb_paddr``", "12", "pclk", "307.0", "10.9", "1935.0", "1935.0", "49.7", "49.7"
-   "``apb_penable``", "1", "pclk", "344.4", "7.4", "1897.5", "1897.5", "78.6", "78.6"
-   "``apb_prdata``", "32", "pclk", "200.9", "140.1", "2257.2", "2257.2", "38.2", "38.1"
-   "``apb_pready``", "1", "pclk", "193.5", "170.1", "2264.6", "2264.6", "68.2", "68.2"
-   "``apb_presetn``", "1", "pclk", "353.6", "65.2", "1888.3", "1888.3", "20.7", "20.7"
-   "``apb_psel``", "1", "pclk", "343.9", "3.8", "1898.0", "1898.0", "82.2", "82.2"
-   "``apb_pslverr``", "1", "pclk", "171.0", "149.2", "2287.0", "2287.0", "47.2", "47.2"
-   "``apb_pwdata``", "32", "pclk", "18.7", "36.9", "2223.3", "2223.2", "31.3", "31.3"
-   "``apb_pwrite``", "1", "pclk", "319.5", "15.0", "1922.4", "1922.4", "71.0", "71.0"
-   "``m_axis_tdata``", "128", "clk", "312.8", "198.2", "375.9", "375.9", "45.0", "45.0"
-   "``m_axis_tlast``", "1", "clk", "315.7", "274.2", "373.0", "373.0", "120.9", "120.9"
-   "``m_axis_tready``", "1", "clk", "107.9", "93.9", "247.3", "247.3", "43.4", "43.4"
-   "``m_axis_tvalid``", "1", "clk", "329.8", "278.4", "359.0", "359.0", "125.1", "125.1"
-   "``rst_n``", "1", "clk", "38.4", "106.0", "266.8", "266.9", "31.3", "31.3"
-   "``s_axis_tdata``", "128", "clk", "-67.0", "111.3", "372.2", "372.2", "11.5", "11.5"
-   "``s_axis_tlast``", "1", "clk", "-80.7", "123.6", "385.9", "385.9", "13.7", "13.7"
-   "``s_axis_tready``", "1", "clk", "257.3", "224.1", "381.4", "381.4", "70.8", "70.8"
-   "``s_axis_tuser``", "1", "clk", "-80.4", "123.1", "385.7", "385.7", "14.1", "14.1"
-   "``s_axis_tvalid``", "1", "clk", "10.1", "123.8", "295.1", "295.1", "13.5", "13.5"
-   "``scan_in``", "9", "clk, pclk", "-11.4", "52.4", "2253.4", "2253.4", "10.2", "10.2"
-   "``scan_out``", "9", "clk, pclk", "195.7", "171.3", "2262.4", "2262.4", "27.4", "27.4"
+.. include:: interface_arcs.inc
 
 Through the models every port has its flat slack, bit by bit, to within
-0.01 ps at each corner for setup and hold (run 14,
-``build/handoff/readback/ports_*.tsv``), so the models cost the chip no slack
-at any port and give none away. Read the same way, release 1.0's models gave
-up to 46.5 ps more setup slack and 48.2 ps more hold slack than flat timing
-at SS, and 27.5 and 26.0 ps at FF, and ``make readback-fault`` shows the
-read-back missing 712 port checks on them at each corner.
+0.01 ps at each corner for setup and hold (run 16,
+``build/handoff/readback/ports_*.tsv``; the first table above), so the models
+cost the chip no slack at any port and give none away. Read the same way,
+release 1.0's models gave up to 46.5 ps more setup slack and 48.2 ps more hold
+slack than flat timing at SS, and 27.5 and 26.0 ps at FF (run 14), and
+``make readback-fault`` shows the read-back missing port checks on them at
+each corner (run 16 again).
 
 
 Power
@@ -906,10 +835,6 @@ What was not checked
 * The margins are small. Setup slack is +25.1 ps at SS and hold slack
   +4.5 ps at FF, and the farthest ``clk`` port register lies 27.0 ps from the
   mean, of the 45.45 ps allowed (run 15).
-* The timing models' method and the interface arc tables were written for
-  release 1.0.1 (run 14). Release 1.1's models were made and read back the
-  same way in run 15, with every port's model slack equal to flat, but the
-  arc tables were not redrawn from them.
 * Scan was simulated for shift alone. No test patterns exist, so fault
   coverage is not known.
 * The handshake guard after ``apb_presetn`` was simulated at the planned clock

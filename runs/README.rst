@@ -174,3 +174,13 @@ on, WNS, TNS and hold are sign-off's, on extracted parasitics at every corner
      - 0 (router and sign-off)
      - 6,979.8 (sign-off cell area)
      - `15-release-1.1.rst <15-release-1.1.rst>`_
+   * - 16
+     - d7bf527
+     - release 1.1 rebuilt end to end from one clean checkout, SIGNOFF PASS under ``--release``, every figure equal to run 15's
+     - +25.1 (sign-off, SS)
+     - 0
+     - +4.5 ps at FF
+     - 0
+     - 0 (router and sign-off)
+     - 6,979.8 (sign-off cell area)
+     - `16-release-1.1-rebuild.rst <16-release-1.1-rebuild.rst>`_

@@ -19,19 +19,18 @@ flow and sign-off run is recorded in `runs/`.
 Status
 ------
 
-Release 1.1 (views and record at commit aba2c05, flow at 9b42077) gates the
-SRAM macros' clocks: each of the 17 macro clock pins has a clock gate that
-passes only the edges of cycles with an access, closed in `shift`, on a
-buffered branch from an early point of the clock tree. Run 15
-(`runs/15-release-1.1.rst`) took the block to GDS and signed it off:
-`signoff run signoff/kano_grd.toml --release` on that build ends
-**SIGNOFF PASS** in both modes (`func`, `shift`) at SS, TT and FF, and
-nothing stands in `signoff/pending`. Power at TT falls from 110.17 / 89.34 /
-82.15 mW (full, quarter, idle; run 13) to 108.08 / 50.99 / 31.71 mW. Run 15
-was made in passes: synthesis to the clock tree from a clean checkout of
-6c092eb, routing onward at 9b42077, whose flow inputs for the earlier stages
-are the same; one clean rebuild of release 1.1 end to end is still to be run.
-The figures below are run 15's unless they name another run.
+Release 1.1 (commit d7bf527) gates the SRAM macros' clocks: each of the 17
+macro clock pins has a clock gate that passes only the edges of cycles with
+an access, closed in `shift`, on a buffered branch from an early point of the
+clock tree. Run 16 (`runs/16-release-1.1-rebuild.rst`) rebuilt it end to end
+from one clean checkout of d7bf527 (`make signoff`, 95 minutes on 8 threads)
+and ran `signoff run signoff/kano_grd.toml --release` on that build:
+**SIGNOFF PASS** in both modes (`func`, `shift`) at SS, TT and FF, with
+nothing in `signoff/pending`, and every flow and sign-off figure equal to run
+15's, in which it was first made in passes (`runs/15-release-1.1.rst`).
+Power at TT falls from 110.17 / 89.34 / 82.15 mW (full, quarter, idle; run 13)
+to 108.08 / 50.99 / 31.71 mW. The figures below are run 16's unless they name
+another run.
 RTL freeze is declared at commit b0cb4d8; an RTL change after it needs a
 reason from a report, a review or a failing test (for release 1.1, run 13's
 power report).
@@ -51,61 +50,59 @@ Releases
 | --- | --- | --- | --- |
 | 1.0 | 5cb3eb3 | run 13 | first release: the block signed off at SS, TT and FF in both modes, with the hand-off views |
 | 1.0.1 | b10a13e | run 14 | timing models that carry the block's derates in their arcs, an early and a late model per corner, never more optimistic than flat timing at any port; the read-back fails where one is; no change to the layout |
-| 1.1 | aba2c05 | run 15 (not one clean rebuild, see Status) | a clock gate on each SRAM macro clock pin, opened only in cycles with an access: 31.71 mW at idle and 50.99 mW at quarter load, from 82.15 and 89.34 |
+| 1.1 | d7bf527 | run 16 (one clean rebuild; first made in passes in run 15) | a clock gate on each SRAM macro clock pin, opened only in cycles with an access: 31.71 mW at idle and 50.99 mW at quarter load, from 82.15 and 89.34 |
 
 Targets and results
 -------------------
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| hand-off timing models | no port with more slack through the models than flat | every port bit within 0.05 ps of flat, setup and hold, SS, TT and FF; release 1.0's models fail the read-back | `make handoff` and `make readback-fault`, run 15 |
-| sign-off | SIGNOFF PASS | PASS with `--release` on run 15's build (see Status for how the build was made) | `signoff run --release`, run 15 |
-| testbench | BENCH PASS | 16 of 16 items, 12 runs | `signoff run`, run 15 |
-| gate simulation, synthesized and final netlists | every run passes | pass | run 15 |
-| equivalence, final netlist to synthesized and to RTL | proved | pass | run 15 |
-| throughput at 8 lanes | 8 cycles per channel | 8 (`bench_channel_cycles`) | run 15 |
+| hand-off timing models | no port with more slack through the models than flat | every port bit within 0.05 ps of flat, setup and hold, SS, TT and FF; release 1.0's models fail the read-back | `make handoff` and `make readback-fault`, run 16 |
+| sign-off | SIGNOFF PASS | PASS with `--release` on run 16's build, made end to end from one clean checkout | `signoff run --release`, run 16 |
+| testbench | BENCH PASS | 16 of 16 items, 12 runs | `signoff run`, run 16 |
+| gate simulation, synthesized and final netlists | every run passes | pass | run 16 |
+| equivalence, final netlist to synthesized and to RTL | proved | pass | run 16 |
+| throughput at 8 lanes | 8 cycles per channel | 8 (`bench_channel_cycles`) | run 16 |
 | throughput at 4 lanes | 16 cycles per channel | 16.000 | `tests/lanes4`, cbaf0e6 |
 | first cell write of a record into an idle block | at most 15 cycles | 11 at 8 and at 4 lanes | `tests/latency`, cbaf0e6 |
-| RTL coverage | 90% of lines and branches | 100% and 100% | run 15 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | run 15 |
-| placed cells | about 50,000 (estimate) | 47,084 synthesized; 48,252 logic cells placed and routed (41,549 without buffers and ties) | run 15 |
-| setup slack at SS 0.63 V 100 C, 5% OCV | 0 at sign-off | +25.1 ps in `func`, +657.9 ps in `shift` | run 15 |
-| setup slack at TT and FF | 0 | +159.2 and +231.6 ps in `func` | run 15 |
-| hold slack at SS, TT and FF | 0 | +20.9, +12.9 and +4.5 ps in `func` | run 15 |
-| port registers' clock arrival | within 45.45 ps of the mean | 27.0 ps at SS, 17.8 at TT, 12.9 at FF | run 15 |
-| clock-pin slew at TT | at most 60 ps | 36.4 ps at registers (sign-off), 44.4 ps at the macro clock pins (clock report) | run 15 |
-| signal slew and capacitance | 0.32 ns, 23.04 fF | 0.298 ns and 11.2 fF at worst | run 15 |
-| clock tree, `clk`, extracted | planned tree | insertion 230.4 / 289.3 / 334.2 ps at SS (min, mean, max), skew 103.8 ps; 132.5 / 167.5 / 194.2 ps at FF, skew 61.7 ps | `scripts/clock_report.tcl`, run 15 |
-| macro clock lead | about 70 ps (SS) ahead of the flops that drive them | 60.6 to 80.7 ps at SS, 32.7 to 45.9 ps at FF | `scripts/clock_report.tcl`, run 15 |
-| hold buffers | about 10% of cells | 4,342 (9.0% of 48,252; run 13: 4,573) | run 15 |
-| scan | nine chains, none crossing a clock | 8 x 853 or 854 flops on `clk`, 261 on `pclk`; the shift simulation passes all nine on the final netlist | `scripts/scan_shift.py`, run 15 |
-| global route overflow | 0 | 0 | run 15 |
-| detailed route, DRC, LVS | clean | 0 router violations, 265,206 um; sign-off `drc`, `routing`, `lvs` pass | run 15 |
-| SLVT cells | at most 25% | 0.7% (320 of 48,252) | `scripts/slvt_share.py`, run 15 |
-| flops behind clock gates | at least 85% | 98.9% (7,012 of 7,089) | `scripts/gated_share.py`, run 15 |
-| utilization over the notched core | 54% at start | 53.8% at floorplan | `scripts/check_floorplan.py`, run 15 |
-| nothing in the notch | no cell, pin, wire, via or strap | none | `scripts/check_floorplan.py` on the final database, run 15 |
-| outline | about twice as wide as tall, notch a third by two fifths; fixed at RTL freeze | die 211.464 x 106.92 um, notch 69.768 x 41.85 um, core less notch 19,006.9 um2 | run 13 (unchanged since run 6; run 15's die area is the same) |
-| die area | at most 22,610 um2 (goal) | 22,609.7 um2 | `signoff run`, run 15 |
-| static IR drop | at most 3% per rail | 1.34% on VDD, 1.89% on VSS | run 15 |
-| idle standard-cell power | at most 15% of full load | 3.6% (1.05 of 28.65 mW; total with the macros' estimate 31.71 mW, 82.15 in run 13) | `scripts/power_ratios.py`, run 15 |
-| quarter-load standard-cell power | at most 40% of full load | 28.4% (8.14 of 28.65 mW; total 50.99 mW, 89.34 in run 13) | `scripts/power_ratios.py`, run 15 |
+| RTL coverage | 90% of lines and branches | 100% and 100% | run 16 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | run 16 |
+| placed cells | about 50,000 (estimate) | 47,084 synthesized; 48,252 logic cells placed and routed (41,549 without buffers and ties) | run 16 |
+| setup slack at SS 0.63 V 100 C, 5% OCV | 0 at sign-off | +25.1 ps in `func`, +657.9 ps in `shift` | run 16 |
+| setup slack at TT and FF | 0 | +159.2 and +231.6 ps in `func` | run 16 |
+| hold slack at SS, TT and FF | 0 | +20.9, +12.9 and +4.5 ps in `func` | run 16 |
+| port registers' clock arrival | within 45.45 ps of the mean | 27.0 ps at SS, 17.8 at TT, 12.9 at FF | run 16 |
+| clock-pin slew at TT | at most 60 ps | 36.4 ps at registers (sign-off), 44.4 ps at the macro clock pins (clock report) | run 16 |
+| signal slew and capacitance | 0.32 ns, 23.04 fF | 0.298 ns and 11.2 fF at worst | run 16 |
+| clock tree, `clk`, extracted | planned tree | insertion 230.4 / 289.3 / 334.2 ps at SS (min, mean, max), skew 103.8 ps; 132.5 / 167.5 / 194.2 ps at FF, skew 61.7 ps | `scripts/clock_report.tcl`, run 16 |
+| macro clock lead | about 70 ps (SS) ahead of the flops that drive them | 60.6 to 82.0 ps at SS, 32.7 to 45.9 ps at FF (run 15's record gave 80.7 at SS, from the second-highest pin) | `scripts/clock_report.tcl`, run 16 |
+| hold buffers | about 10% of cells | 4,342 (9.0% of 48,252; run 13: 4,573) | run 16 |
+| scan | nine chains, none crossing a clock | 8 x 853 or 854 flops on `clk`, 261 on `pclk`; the shift simulation passes all nine on the final netlist | `scripts/scan_shift.py`, run 16 |
+| global route overflow | 0 | 0 | run 16 |
+| detailed route, DRC, LVS | clean | 0 router violations, 265,206 um; sign-off `drc`, `routing`, `lvs` pass | run 16 |
+| SLVT cells | at most 25% | 0.7% (320 of 48,252) | `scripts/slvt_share.py`, run 16 |
+| flops behind clock gates | at least 85% | 98.9% (7,012 of 7,089) | `scripts/gated_share.py`, run 16 |
+| utilization over the notched core | 54% at start | 53.8% at floorplan | `scripts/check_floorplan.py`, run 16 |
+| nothing in the notch | no cell, pin, wire, via or strap | none | `scripts/check_floorplan.py` on the final database, run 16 |
+| outline | about twice as wide as tall, notch a third by two fifths; fixed at RTL freeze | die 211.464 x 106.92 um, notch 69.768 x 41.85 um, core less notch 19,006.9 um2 | run 13 (unchanged since run 6; run 16's die area is the same) |
+| die area | at most 22,610 um2 (goal) | 22,609.7 um2 | `signoff run`, run 16 |
+| static IR drop | at most 3% per rail | 1.34% on VDD, 1.89% on VSS | run 16 |
+| idle standard-cell power | at most 15% of full load | 3.6% (1.05 of 28.65 mW; total with the macros' estimate 31.71 mW, 82.15 in run 13) | `scripts/power_ratios.py`, run 16 |
+| quarter-load standard-cell power | at most 40% of full load | 28.4% (8.14 of 28.65 mW; total 50.99 mW, 89.34 in run 13) | `scripts/power_ratios.py`, run 16 |
 
 Open items
 ----------
 
-- Release 1.1 has not been rebuilt end to end from one clean checkout (run 15 was made in passes; `runs/15-release-1.1.rst`).
-- Thin margins: hold +4.5 ps at FF, setup +25.1 ps at SS (run 15; `doc/integration.rst`, What was not checked).
+- Thin margins: hold +4.5 ps at FF, setup +25.1 ps at SS (run 16; `doc/integration.rst`, What was not checked).
 - The route stage repairs the scan inputs to 10 ps more hold than the constraints ask, because sign-off picks the ports' reference register on extracted parasitics one corner at a time and the stages before do not (`flow/global_route_before.tcl`).
 - SRAM timing and power are estimates on the kit's fake macros, typical views alone (`doc/integration.rst`, What was not checked and Power).
-- The integration notes' interface arc tables and model method are release 1.0.1's (run 14); release 1.1's models passed the same read-back but the tables were not redrawn.
-- Macro clock lead at FF is 32.7 to 45.9 ps, short of the review's 63 ps (R11); hold buffers cover it (`runs/15-release-1.1.rst`).
+- Macro clock lead at FF is 32.7 to 45.9 ps, short of the review's 63 ps (R11); hold buffers cover it (`runs/15-release-1.1.rst`; run 16 the same).
 - DRC ran on 49 of 242 windows, and ASAP7 has no device LVS (`doc/integration.rst`, What was not checked).
 - No chip top has read the hand-off views (`doc/integration.rst`, What was not checked).
 - The timing models equal flat timing only at the hand-off constraints' drivers and loads, and cover `func` alone (`doc/integration.rst`, Timing models).
 - The congestion picture shows guide demand, not the router's capacity (`runs/09-global-route.rst`).
 - The ECO mends only what a threshold swap can (`runs/11-closure-run.rst`).
-- Three mutants survive, each reasoned equal at the ports (`runs/14-release-1.0.1.rst`, Mutants; the same three in run 15).
+- Three mutants survive, each reasoned equal at the ports (`runs/14-release-1.0.1.rst`, Mutants; the same three in runs 15 and 16).
 - Bench limits: fixed vectors per run, counter wrap not reached (`doc/integration.rst`, What was not checked).
 - Unit region guides are measured, not enforced (`runs/05-seeded-placement.rst`).
 - Repeated code listed by the `duplicates` tool is not refactored (`runs/14-release-1.0.1.rst`, Repeated code).
@@ -144,7 +141,7 @@ Other targets:
 | `make place` | global and detailed placement, placed timing |
 | `make check-floorplan` | floorplan and scan targets on the placed block |
 | `make cts`, `make route`, `make finish` | clock tree, routing, the ECO, fill and GDS |
-| `make signoff` | a clean rebuild to GDS, then `make signoff-checks` (87 minutes on 8 threads in run 13, outside CI; `make signoff-checks` from global route on took 82 minutes in run 15) |
+| `make signoff` | a clean rebuild to GDS, then `make signoff-checks` (95 minutes on 8 threads in run 16, outside CI) |
 | `make signoff-checks` | `make handoff`, then `signoff run` on the block as built (which holds `views/` to the views just written) and the project's own measurements: scan shift, clock report per corner, gated and SLVT shares, floorplan and notch, the three power runs and their ratios, the layout and congestion pictures; sign-off's worst paths, the clock reports and the power figures go to `build/handoff/reports`; `RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff` | views for chip integration (`build/handoff`): GDS, abstract LEF, netlist, parasitics, stand-alone constraints for each mode and corner, each held to the project's port slacks, and a late and an early timing model per corner moved to flat timing, each corner in sessions of its own; then reads the abstract and the models back under a one-instance top, reports the interface arcs and pin sides (`readback/arcs_*.tsv`), and fails if any port's slack through the models exceeds its flat slack by more than 0.5 ps |
 | `make readback-fault` | the same read-back on release 1.0's models (commit 5cb3eb3), which must fail; part of `make signoff-checks` |
