@@ -5,10 +5,10 @@ PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests macro-clock function early measure-faults signoff signoff-checks handoff readback-fault
+.PHONY: ci model-test cases-check own-tests macro-clock function early measure-faults scan-order signoff signoff-checks handoff readback-fault
 
 # the checks run on every landing
-ci: model-test cases-check own-tests function check-floorplan measure-faults early
+ci: model-test cases-check own-tests function check-floorplan measure-faults scan-order early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -38,6 +38,11 @@ function:
 # each measurement script is seen to report a miss on a bad input
 measure-faults: place
 	bash tests/measure/run.sh $(FLOW_RESULTS)/3_place.odb build/measure_faults
+
+# the clock-tree stage's scan re-stitch on the placed block passes its chain
+# check, and that check stops on four broken stitches
+scan-order: place
+	bash tests/scan_order/run.sh $(FLOW_RESULTS)/3_place.odb build/scan_order
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
@@ -126,6 +131,12 @@ handoff: finish
 	for corner in slow typical fast; do sed -n '/^readback/,$$p' $(HANDOFF)/logs/readback_$$corner.log; done; \
 	[ $$failed -eq 0 ]
 	rm -f $(HANDOFF)/*.raw.lib
+	# each chain's shift order, traced from the final netlist, since the order
+	# follows the clock tree and not the placement
+	SCAN_CHAIN_DB=$(FLOW_RESULTS)/6_final.odb SCAN_CHAIN_OUT=$(HANDOFF)/kano_grd_scan_chains.txt \
+	    openroad -no_init -exit -threads 1 scripts/scan_chain_list.tcl > $(HANDOFF)/logs/scan_chains.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/logs/scan_chains.log; exit 1; }
+	grep '^scan_chain_list' $(HANDOFF)/logs/scan_chains.log
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/kano_grd.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/kano_grd.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/kano_grd.spef

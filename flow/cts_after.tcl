@@ -305,6 +305,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# the scan chains stitched again by clock arrival on the tree as built, before
+# any hold repair sees them (scan_order.tcl); it stops unless every chain kept
+# its flops, count, clock and ends
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order::restitch $block
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # snapshot before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_before_repair.odb
 

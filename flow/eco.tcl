@@ -1,5 +1,6 @@
 # ECO on the routed block (times in the libraries' unit, ps): the last setup and
-# hold misses on extracted parasitics are mended by threshold swaps alone.
+# hold misses on extracted parasitics are mended by threshold swaps alone, and
+# then LVT logic cells with setup slack to spare go to RVT for leakage.
 # ASAP7's L, R and SL cells of one function and drive share their footprint and
 # pins, so a swap moves no cell and leaves every wire as routed.
 # Setup: a cell on a failing path goes one step faster (R to L, L to SL).
@@ -156,6 +157,202 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     if {!$swapped} {
         break
+    }
+}
+
+# leakage recovery: an LVT logic cell leaks about ten times its RVT twin at TT
+# (BUFx2: 1,364.7 against 139.3 pW), and LVT cells held 69.5 of the 77.3 uW
+# of cell leakage in release 1.1 (run 16, idle power run). Combinational LVT
+# cells whose setup slack leaves room go to RVT, the cells with most slack
+# first, in batches; after each batch every path that has fallen below its
+# floor gets the batch's cells on it back to LVT, until none is below it.
+# Hold slack only grows, since the clock tree, the clock gates and every
+# register keep their cells.
+proc eco_output_slack {inst} {
+    set slack 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {[string is double -strict $value] && $value < $slack} {
+                set slack $value
+            }
+        }
+    }
+    return $slack
+}
+
+proc eco_recovery_candidate {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || ![string match *_ASAP7_75t_L [$master getName]]
+        || [string match ICG* [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    expr {[eco_twin $master 0] ne ""}
+}
+
+# the floors, per path class and per corner of the session: all setup paths
+# at the slow corner may fall to 30 ps (release 1.1 signed off at +25.1 ps);
+# every other class keeps its worst slack as the recovery found it, since
+# sign-off reports each in its own right: the crossings between clk and pclk
+# (their set_max_delay paths are the worst setup of shift), the paths to the
+# output ports, and all paths at the fast corner
+proc eco_class_paths {class corner threshold count} {
+    set options [list -path_delay max -corner $corner -group_path_count $count -endpoint_path_count 1]
+    if {$threshold ne ""} {
+        lappend options -slack_max $threshold
+    }
+    switch $class {
+        outputs { lappend options -to [all_outputs] }
+        clk_to_pclk { lappend options -from [get_clocks clk] -to [get_clocks pclk] }
+        pclk_to_clk { lappend options -from [get_clocks pclk] -to [get_clocks clk] }
+    }
+    find_timing_paths {*}$options
+}
+# one path a path group comes back, so the worst is the least of them
+proc eco_class_worst {class corner} {
+    set worst ""
+    foreach path [eco_class_paths $class $corner "" 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set recovery_floors {}
+foreach corner $::env(CORNERS) {
+    foreach class {all outputs clk_to_pclk pclk_to_clk} {
+        set worst [eco_class_worst $class $corner]
+        if {$worst eq ""} {
+            continue
+        }
+        if {$class eq "all" && $corner eq "slow"} {
+            set worst [expr {min($worst, 30.0)}]
+        }
+        dict set recovery_floors [list $class $corner] $worst
+        utl::info FLW 998 [format "ECO recovery floor: %s paths at the %s corner, %.1f ps" $class $corner $worst]
+    }
+}
+proc eco_below_floors {floors} {
+    set found {}
+    dict for {key floor} $floors {
+        lassign $key class corner
+        foreach path [eco_class_paths $class $corner [expr {$floor - 0.01}] 200] {
+            lappend found [eco_path_instances $path]
+        }
+    }
+    return $found
+}
+set recovery_floor [dict get $recovery_floors {all slow}]
+set recovery_room 40.0
+set recovery_batch 2000
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco_recovery_candidate $inst]} {
+        set slack [eco_output_slack $inst]
+        if {$slack > $recovery_floor + $recovery_room} {
+            lappend candidates [list $slack $inst]
+        }
+    }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+utl::info FLW 988 [format "ECO recovery: %d LVT logic cells with over %.1f ps of setup slack, floor %.1f ps" \
+    [llength $candidates] [expr {$recovery_floor + $recovery_room}] $recovery_floor]
+set recovered {}
+set reverted 0
+for {set start 0} {$start < [llength $candidates]} {incr start $recovery_batch} {
+    # slack as it stands after the batches before, all read before this
+    # batch's first swap
+    set chosen {}
+    foreach entry [lrange $candidates $start [expr {$start + $recovery_batch - 1}]] {
+        set inst [lindex $entry 1]
+        if {[eco_output_slack $inst] > $recovery_floor + $recovery_room} {
+            lappend chosen $inst
+        }
+    }
+    set batch {}
+    foreach inst $chosen {
+        set from [$inst getMaster]
+        eco_swap $inst [eco_twin $from 0]
+        dict set batch [$inst getName] $from
+    }
+    for {set round 0} {$round < $eco_rounds} {incr round} {
+        set undone 0
+        foreach instances [eco_below_floors $recovery_floors] {
+            foreach inst $instances {
+                if {[dict exists $batch [$inst getName]]} {
+                    eco_swap $inst [dict get $batch [$inst getName]]
+                    dict unset batch [$inst getName]
+                    incr undone
+                }
+            }
+        }
+        incr reverted $undone
+        if {!$undone} {
+            break
+        }
+    }
+    lappend recovered {*}[dict keys $batch]
+}
+# an RVT cell drives its net more slowly: one whose output net has a pin over
+# 90% of the kit's 320 ps max_transition at any corner goes back to LVT (a
+# first trial without this left six pins over 320 ps at SS, the worst at
+# 343.1 ps, where release 1.1's worst was 298.4 ps)
+set slew_guard [expr {0.9 * 320.0}]
+set slew_reverted 0
+for {set round 0} {$round < 5} {incr round} {
+    set undone 0
+    set kept {}
+    foreach name $recovered {
+        set inst [[ord::get_db_block] findInst $name]
+        set over 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach pin_iterm [$net getITerms] {
+                set pin [get_pins [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]]
+                foreach edge {rise fall} {
+                    set slew [get_property $pin slew_max_$edge]
+                    if {[string is double -strict $slew] && $slew > $slew_guard} {
+                        set over 1
+                    }
+                }
+            }
+        }
+        if {$over} {
+            eco_swap $inst [eco_twin [$inst getMaster] 1]
+            incr undone
+        } else {
+            lappend kept $name
+        }
+    }
+    set recovered $kept
+    incr slew_reverted $undone
+    if {!$undone} {
+        break
+    }
+}
+utl::info FLW 997 [format "ECO recovery: %d cells back to LVT for slew over %.0f ps" $slew_reverted $slew_guard]
+
+lassign [eco_worst] setup hold
+utl::info FLW 989 [format "ECO recovery: %d cells to RVT (%d swapped back), setup %.1f ps (floor %.1f), hold %.1f ps" \
+    [llength $recovered] $reverted $setup $recovery_floor $hold]
+puts $::eco_log [format "recovery: %d cells to RVT, %d swapped back, setup %.1f ps, hold %.1f ps" \
+    [llength $recovered] $reverted $setup $hold]
+dict for {key floor} $recovery_floors {
+    lassign $key class corner
+    set worst [eco_class_worst $class $corner]
+    if {$worst < $floor - 0.05} {
+        utl::error FLW 996 [format "ECO recovery left %s paths at the %s corner at %.1f ps, below their floor of %.1f ps" \
+            $class $corner $worst $floor]
     }
 }
 
