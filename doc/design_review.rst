@@ -244,3 +244,69 @@ review found three faults.
        the integration notes (Scan); no test, since shift into ``func``
        capture is not simulated
      - Stated in all three documents
+
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (scan chains ordered by clock arrival) was reviewed
+before work began; these are its findings and how each was met.
+
+.. list-table:: Release 1.2 review
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R16
+     - Two sibling leaves met by the strip as A (170 to 178 ps at FF) then B
+       (178 to 186 ps). Ordering each group by decreasing arrival ends A on
+       its earliest flop and starts B on its latest: the boundary hop
+       captures 16 ps late before OCV, past the repair's room of about
+       15 ps, so a buffer goes in at nearly every boundary.
+     - medium
+     - Within a stretch of the strip path the groups (flops on one clock
+       net) go in decreasing mean arrival, and each group keeps its strip
+       order; the hops that capture over 15 ps late and the scan inputs
+       under the hold margin are counted before and after.
+     - The clock-tree stage's report (``FLW-0994``, ``FLW-0995``) and the
+       hold account on the final database
+     - Run 17: hops over 15 ps late 402 before and 49 after, scan inputs under the margin 2,376 and 269; hold buffers on scan inputs alone 443 of 1,185 on the final database (run 16: 3,417 of 4,342)
+   * - R17
+     - Ordering flops by arrival inside a leaf puts arrival neighbours on
+       opposite sides of the leaf buffer and lengthens the scan wire, which
+       loads each flop's functional ``QN``; the added wire can cancel the
+       power saving. The plan's claim that the placement-time stitch gives
+       the placer a view of the scan wires was false.
+     - medium
+     - Strip order inside each group; scan wire recorded before and after;
+       functional setup and full-load power must not get worse; the claim
+       dropped.
+     - Run record: scan wire, total wire, setup at SS, power
+     - Run 17: scan wire 14,387 um before and 30,199 um after (stretches of 128, chosen on measured trials); routed wire 280,673 um against 265,206; setup +26.1 ps at SS against +25.1; full-load power 107.225 mW against 108.081 (the re-stitch alone, 107.828)
+   * - R18
+     - CI stops at the placed database and would not see a re-stitch that
+       drops a flop or ends a chain on a synchronizer's first stage; a new
+       script sourced by the clock-tree hook is not in the stage's input
+       hash.
+     - medium
+     - The re-stitch traces its result from the scan ports and stops unless
+       every chain kept its flops, count, clock and ends;
+       ``tests/scan_order`` runs it on the placed database in CI and shows
+       the check stopping on four broken stitches; ``flow/scan_order.tcl``
+       is in the clock-tree stage's hash.
+     - CI (``make scan-order``)
+     - CI passes with ``make scan-order``; the check stopped on each of the four broken stitches (``runs/17-release-1.2.rst``, The re-stitch); run 17's clock-tree stage reran on the new hash
+   * - R19
+     - The plan costed ``BUFx2`` at 0.087 um2 (it is 0.0729; ``BUFx3`` is
+       0.087), took run 12's 3,446 as release 1.1's baseline, and left out
+       the repair's 10 ps margin.
+     - low
+     - Figures corrected; the baseline is the hold account on release 1.1's
+       clean rebuild.
+     - Run record
+     - Run 16's hold account is the baseline (``runs/16-release-1.1-rebuild.rst``); ``BUFx2_ASAP7_75t_R`` at 0.0729 um2: 3,157 fewer buffers account for 230.1 of the 230.3 um2 of cell area that run 17 saves

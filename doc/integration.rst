@@ -5,14 +5,14 @@ Kano-GRD is hardened as one flat ASAP7 block with nine SRAM macros. It runs on
 a 1.1 GHz main clock (``clk``) and a 200 MHz APB clock (``pclk``), takes
 records on its west edge, streams flushes out of its east edge below a notch
 in its north-east corner, and has APB, scan, clocks and resets on its south
-edge. Every table names the run that made it. The supply drop, the clocks
-and power are from run 15 (release 1.1, whose SRAM macro clocks are gated),
-which passes sign-off in both modes (``func`` and ``shift``) at SS, TT and FF.
-The outline, pins, supply pins, layers, crossings and scan chains are from
-run 13 (commit 5cb3eb3, release 1.0) and were not redrawn for release 1.1,
-whose floorplan, pins and power grid are unchanged. The timing models and the
-interface arcs are from run 16, the clean rebuild of release 1.1 (commit
-d7bf527), whose every flow and sign-off figure equals run 15's.
+edge. Every table names the run that made it. The supply drop, the clocks,
+the timing models, the interface arcs and power are from run 17 (release 1.2,
+commit 44aa8a3, whose scan chains follow the clock tree and whose ECO
+moves logic cells with setup slack to spare to RVT), which passes sign-off in
+both modes (``func`` and ``shift``) at SS, TT and FF. The outline, pins,
+supply pins, layers and crossings are from run 13 (commit 5cb3eb3, release
+1.0) and were not redrawn for releases 1.1 and 1.2, whose floorplan, pins and
+power grid are unchanged.
 The function at the ports is specified in the interface document.
 
 ``make handoff`` writes the views below from the routed database, and
@@ -209,10 +209,10 @@ The specification limits static drop inside the block to 3% of 0.7 V (21 mV)
 on each rail, measured from the M9 pins with every pin shape held at the ideal
 supply. The limit is the block's own. The drop in the chip grid above the pins
 is outside it and adds to it, so the chip budgets that drop separately. With
-the full-load power of 108.1 mW at TT, run 15 measured the drops below
+the full-load power of 107.2 mW at TT, run 17 measured the drops below
 (sign-off ``ir`` check).
 
-.. list-table:: Static drop (run 15)
+.. list-table:: Static drop (run 17)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -221,11 +221,11 @@ the full-load power of 108.1 mW at TT, run 15 measured the drops below
      - Limit
      - Worst point
    * - VDD
-     - 1.34% (9.37 mV)
+     - 1.29% (9.05 mV)
      - 3% (21 mV)
-     - A bank 6 accumulator flop at (159.651, 39.69)
+     - A clock buffer of bank 3's accumulator at (129.654, 68.85)
    * - VSS
-     - 1.89% (13.3 mV)
+     - 1.86% (13.0 mV)
      - 3% (21 mV)
      - A bank 3 accumulator flop at (139.725, 68.04)
 
@@ -294,12 +294,12 @@ clock, as the late rising arrival with the constraints' 5% derate on extracted
 parasitics, one corner in each OpenROAD session (``scripts/clock_report.tcl``).
 The nine macros' clock pins are left out. Each takes the clock through its
 own clock gate, on a branch from an early point of the tree, about 70 ps (SS)
-ahead of the flops that drive it (see the specification, Memories); in run 15
-the lead is 60.6 to 80.7 ps at SS and 32.7 to 45.9 ps at FF. The clock gates
+ahead of the flops that drive it (see the specification, Memories); in run 17
+the lead is 55.5 to 82.4 ps at SS and 29.6 to 48.6 ps at FF. The clock gates
 open only in cycles in which the macro is read or written, so a chip-level
 clock check that expects a free-running clock at a macro pin does not apply.
 
-.. list-table:: Insertion delay to the flops in ps (run 15)
+.. list-table:: Insertion delay to the flops in ps (run 17)
    :header-rows: 1
    :widths: 14 14 12 12 12 12 24
 
@@ -312,45 +312,45 @@ clock check that expects a free-running clock at a macro pin does not apply.
      - Flops
    * - ``clk``
      - SS
-     - 230.4
-     - 289.3
-     - 334.2
-     - 103.8
+     - 229.4
+     - 290.6
+     - 338.5
+     - 109.2
      - 6,828
    * - ``clk``
      - TT
-     - 168.0
-     - 211.7
-     - 244.1
-     - 76.1
+     - 167.4
+     - 212.7
+     - 248.0
+     - 80.7
      - 6,828
    * - ``clk``
      - FF
-     - 132.5
-     - 167.5
-     - 194.2
-     - 61.7
+     - 132.2
+     - 168.6
+     - 197.1
+     - 64.9
      - 6,828
    * - ``pclk``
      - SS
-     - 169.6
-     - 186.9
-     - 192.1
-     - 22.5
+     - 170.3
+     - 189.9
+     - 195.9
+     - 25.6
      - 261
    * - ``pclk``
      - TT
-     - 124.9
-     - 137.8
-     - 142.2
-     - 17.3
+     - 125.4
+     - 140.0
+     - 145.0
+     - 19.7
      - 261
    * - ``pclk``
      - FF
-     - 98.9
-     - 109.6
-     - 113.7
-     - 14.8
+     - 99.3
+     - 111.5
+     - 116.2
+     - 16.9
      - 261
 
 Port budgets count from the clock's mean arrival at its registers. Each
@@ -360,7 +360,7 @@ Sign-off holds every port register, a flop that takes or drives a port, within
 5% of the period of that mean. The second table is from sign-off's ``clocks``
 check in ``func`` (406 port registers on ``clk``, 249 on ``pclk``).
 
-.. list-table:: Mean clock arrival and port registers in ps (run 15)
+.. list-table:: Mean clock arrival and port registers in ps (run 17)
    :header-rows: 1
    :widths: 14 14 24 28 20
 
@@ -371,33 +371,33 @@ check in ``func`` (406 port registers on ``clk``, 249 on ``pclk``).
      - Limit
    * - ``clk``
      - SS
-     - 269.7
-     - 27.0
+     - 271.0
+     - 28.2
      - 45.45
    * - ``clk``
      - TT
-     - 197.6
-     - 17.8
+     - 198.6
+     - 19.0
      - 45.45
    * - ``clk``
      - FF
-     - 156.6
-     - 12.9
+     - 157.6
+     - 14.1
      - 45.45
    * - ``pclk``
      - SS
-     - 174.3
-     - 14.4
+     - 177.2
+     - 16.5
      - 250
    * - ``pclk``
      - TT
-     - 128.7
-     - 10.9
+     - 130.9
+     - 12.6
      - 250
    * - ``pclk``
      - FF
-     - 102.5
-     - 9.1
+     - 104.3
+     - 10.5
      - 250
 
 To balance an interface, the chip delivers the clock to the block's pin
@@ -612,16 +612,27 @@ much faster than ``pclk``. Only the planned ratio of 5.5 to 1 was simulated.
 Scan
 ----
 
-All 7,089 flops are scan flops on nine chains, stitched by location after
-placement. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, no chain
-crosses a clock, and the SRAM macros are not on the chains. Both ends of every
-chain lie near the south edge. ASAP7's scan flop has only an inverting output,
+All 7,089 flops are scan flops on nine chains. Chains 0 to 7 run on ``clk``
+and chain 8 on ``pclk``, no chain crosses a clock, and the SRAM macros are not
+on the chains. The chains are stitched by location after placement and, from
+release 1.2, stitched again by clock arrival once the clock tree is built
+(specification, Modes and scan), so the shift order follows the tree and not
+the placement. Each chain keeps its scan ports, port buffers, first and last
+flop through that step, and both ends of every chain lie near the south edge.
+
+``make handoff`` writes each chain's order from the final netlist to
+``kano_grd_scan_chains.txt`` (also kept in ``views/``): a line
+``chain K scan_in[K] scan_out[K] CLOCK COUNT`` for each chain, followed by one
+line ``K POSITION INSTANCE`` per flop, position 0 nearest ``scan_in``, with the
+flat instance names of ``kano_grd.v``. A test program takes the shift order
+from that file, not from the placement. Hold buffers that the flow put on a
+hop are not listed; they carry the bit unchanged. ASAP7's scan flop has only an inverting output,
 and each flop's QN drives the next flop's scan input, so every stage inverts.
 A chain of odd length therefore delivers ``scan_in`` inverted at ``scan_out``,
 and flop k of a chain, counted from 1 at ``scan_in``, captures the shifted bit
 inverted k - 1 times. Test patterns must allow for this.
 
-.. list-table:: Scan chains (run 13)
+.. list-table:: Scan chains (run 17)
    :header-rows: 1
    :widths: 14 16 16 54
 
@@ -646,7 +657,7 @@ In ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is held at 1.
 ``scan_en`` drives the scan enable of every flop and the test input of every
 clock gate, so every gated flop shifts. The block has no other test-mode pin.
 The shift simulation (``scripts/scan_shift.py``) drove both clocks from one
-source and carried a 96-bit pattern through all nine chains of run 13's final
+source and carried a 96-bit pattern through all nine chains of run 17's final
 netlist, with the inversion as in the table. No test patterns exist.
 
 The SRAM macros' clock gates are closed in ``shift`` (their enables are ANDed
@@ -756,13 +767,14 @@ Every table is in ``func``.
 .. include:: interface_arcs.inc
 
 Through the models every port has its flat slack, bit by bit, to within
-0.01 ps at each corner for setup and hold (run 16,
-``build/handoff/readback/ports_*.tsv``; the first table above), so the models
+0.01 ps at each corner for setup and hold (run 17,
+``build/handoff/readback/ports_*.tsv``; the first table above; run 16 gave the
+same for release 1.1), so the models
 cost the chip no slack at any port and give none away. Read the same way,
 release 1.0's models gave up to 46.5 ps more setup slack and 48.2 ps more hold
 slack than flat timing at SS, and 27.5 and 26.0 ps at FF (run 14), and
 ``make readback-fault`` shows the read-back missing port checks on them at
-each corner (run 16 again).
+each corner (run 17).
 
 
 Power
@@ -770,10 +782,10 @@ Power
 
 Power is measured at TT on the routed netlist with extracted parasitics, from
 the activity of three testbench runs, each over a window that leaves out the
-kernel table load and the flush. Figures are from run 15 (sign-off ``power``
+kernel table load and the flush. Figures are from run 17 (sign-off ``power``
 runs and ``scripts/power_ratios.py``).
 
-.. list-table:: Power at TT in mW (run 15)
+.. list-table:: Power at TT in mW (run 17)
    :header-rows: 1
    :widths: 26 18 12 18 14 12
 
@@ -785,22 +797,27 @@ runs and ``scripts/power_ratios.py``).
      - Cells against full load
    * - Full
      - ``test=workload``
-     - 108.08
+     - 107.22
      - 79.44
-     - 28.65
+     - 27.78
      - 100%
    * - Quarter (records in one slot in four)
      - ``test=quarter``
-     - 50.99
+     - 50.76
      - 42.85
-     - 8.14
-     - 28.4%
+     - 7.91
+     - 28.5%
    * - Idle
      - ``test=idle``
-     - 31.71
+     - 31.67
      - 30.66
-     - 1.05
-     - 3.6%
+     - 1.01
+     - 3.7%
+
+Release 1.2's ECO moves 32,140 logic cells whose setup slack allows it from
+LVT to RVT, whose leakage is about a tenth, and its scan order removes 3,157
+hold buffers; against release 1.1 (run 16) the cells draw 0.865 mW less at
+full load, and their leakage at idle falls from 76.9 to 39.8 uW (run 17).
 
 The macro figure is an estimate: the fake macros' Liberty power plus the
 specification's per-macro figures (3.5 mW for each bank and 1.5 mW for the
@@ -832,9 +849,9 @@ What was not checked
   cells' pins and extracted no device.
 * The drop is static, with ideal supplies at the M9 pins. Dynamic drop and
   electromigration were not judged.
-* The margins are small. Setup slack is +25.1 ps at SS and hold slack
-  +4.5 ps at FF, and the farthest ``clk`` port register lies 27.0 ps from the
-  mean, of the 45.45 ps allowed (run 15).
+* The margins are small. Setup slack is +26.1 ps at SS and hold slack
+  +5.3 ps at FF, and the farthest ``clk`` port register lies 28.2 ps from the
+  mean, of the 45.45 ps allowed (run 17).
 * Scan was simulated for shift alone. No test patterns exist, so fault
   coverage is not known.
 * The handshake guard after ``apb_presetn`` was simulated at the planned clock

@@ -192,7 +192,9 @@ signal is active high.
      - out
      - see description
      - Chain outputs, clocked as ``scan_in``. The RTL ties them low and the
-       flow connects them to the stitched chains.
+       flow connects them to the stitched chains, whose shift order is
+       written with the views (``kano_grd_scan_chains.txt``; integration
+       notes, Scan).
 
 The parameter ``LANES`` sets the number of lanes. It takes the value 8 (the
 default) or 4, and it changes only the throughput.

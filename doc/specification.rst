@@ -362,7 +362,20 @@ The block has two modes. In ``func`` the clocks run at 1.1 GHz and 200 MHz. In
 Every flop is a scan flop with a synchronous reset. Nine chains are stitched by
 location after placement, chains 0 to 7 on ``clk`` and chain 8 on ``pclk``, and
 no chain crosses a clock. The RTL declares the scan ports and ties
-``scan_out`` low, and the flow connects them. ``scan_en`` drives the test input
+``scan_out`` low, and the flow connects them. From release 1.2 the clock-tree
+stage stitches each chain again once the tree is built, before any hold
+repair (``flow/scan_order.tcl``): the chain keeps its flops, count, clock,
+scan ports, port buffers, first flop and last flop; the rest is cut along the
+placement-time path into stretches of 128 flops, and inside a stretch the
+flops are grouped by the net on their clock pin and the groups go in
+decreasing mean clock arrival at the fast corner, each in its placement
+order. On the groups' means a hop's capturing clock then comes no later
+than its launching clock, except where one stretch gives way to the next and
+at the fixed first and last flops. No flop moves. The stage traces the
+result from the scan ports and stops unless every chain kept its flops,
+count, clock and ends. The shift order therefore follows the clock tree, and
+``make handoff`` writes it from the final netlist
+(``kano_grd_scan_chains.txt``, kept in ``views/``). ``scan_en`` drives the test input
 of every register clock gate, so every gated flop shifts. The SRAM macros are
 not in the chains, and their clock gates stay closed in ``shift`` (see `Clock
 gating`_), so a shift neither reads nor writes them. In ``func`` ``scan_en`` is
@@ -719,6 +732,36 @@ clock power falls from 50.3 mW in every run to 48.1, 12.0 and 0 mW.
      - 1.05
      - 30.66
      - 82.15
+
+Release 1.2 (run 17) stitches the scan chains by clock arrival, which removes
+3,157 hold buffers, and its ECO moves 32,140 logic cells with setup slack to
+spare from LVT to RVT, whose leakage is about a tenth (see `Modes and scan`_
+and the run record).
+
+.. list-table:: Power at TT, release 1.2, run 17 (mW)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Load
+     - Block
+     - Standard cells
+     - Macros
+     - Block in run 16
+   * - Full
+     - 107.22
+     - 27.78
+     - 79.44
+     - 108.08
+   * - Quarter
+     - 50.76
+     - 7.91
+     - 42.85
+     - 50.99
+   * - Idle
+     - 31.67
+     - 1.01
+     - 30.66
+     - 31.71
 
 
 Power grid

@@ -184,3 +184,13 @@ on, WNS, TNS and hold are sign-off's, on extracted parasitics at every corner
      - 0 (router and sign-off)
      - 6,979.8 (sign-off cell area)
      - `16-release-1.1-rebuild.rst <16-release-1.1-rebuild.rst>`_
+   * - 17
+     - 44aa8a3
+     - release 1.2: scan chains ordered by clock arrival, leakage recovery in the ECO, one clean rebuild, SIGNOFF PASS under ``--release``
+     - +26.1 (sign-off, SS)
+     - 0
+     - +5.3 ps at FF
+     - 0
+     - 0 (router and sign-off)
+     - 6,749.5 (sign-off cell area)
+     - `17-release-1.2.rst <17-release-1.2.rst>`_
