@@ -222,9 +222,10 @@ Interface arcs
 The read-back of ``make handoff`` in this build gives every port's model
 slack within 0.01 ps of its flat slack at SS, TT and FF, setup and hold
 (348 ports timed for setup and 364 for hold at each corner). The integration
-notes' Timing models and Interface arcs sections now give this run's tables
-(``doc/interface_arcs.inc``, written by ``scripts/arc_tables.py`` from
-``build/handoff/readback``).
+notes' Timing models and Interface arcs sections gave this run's tables at
+commit a5948bd (``doc/interface_arcs.inc``, written by
+``scripts/arc_tables.py`` from ``build/handoff/readback``); from release 1.2
+they give run 17's.
 
 What was not run
 ----------------
