@@ -5,10 +5,10 @@ PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests macro-clock function early measure-faults scan-order signoff signoff-checks handoff readback-fault
+.PHONY: ci model-test cases-check own-tests macro-clock function early measure-faults scan-order spares signoff signoff-checks handoff readback-fault
 
 # the checks run on every landing
-ci: model-test cases-check own-tests function check-floorplan measure-faults scan-order early
+ci: model-test cases-check own-tests function check-floorplan measure-faults scan-order spares early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -44,6 +44,11 @@ measure-faults: place
 scan-order: place
 	bash tests/scan_order/run.sh $(FLOW_RESULTS)/3_place.odb build/scan_order
 
+# the spare islands on the placed block pass their own check, which is seen to
+# fail on bad copies (an island removed, an input left open and others)
+spares: place
+	bash tests/spares/run.sh $(FLOW_RESULTS)/3_place.odb build/spares
+
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
@@ -73,6 +78,9 @@ signoff-checks: finish handoff
 	done; \
 	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/gated_share.py $(FLOW_RESULTS)/6_final.odb || failed="$$failed gated_share"; \
 	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/slvt_share.py $(FLOW_RESULTS)/6_final.odb || failed="$$failed slvt_share"; \
+	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/check_spares.py $(FLOW_RESULTS)/6_final.odb \
+	    > $(HANDOFF)/reports/spares.txt 2>&1 || failed="$$failed check_spares"; \
+	grep '^check_spares' $(HANDOFF)/reports/spares.txt; \
 	openroad -python -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.py \
 	    $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/6_final.odb flow/config.mk || failed="$$failed check_floorplan"; \
 	for load in full quarter idle; do \
@@ -137,6 +145,11 @@ handoff: finish
 	    openroad -no_init -exit -threads 1 scripts/scan_chain_list.tcl > $(HANDOFF)/logs/scan_chains.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/logs/scan_chains.log; exit 1; }
 	grep '^scan_chain_list' $(HANDOFF)/logs/scan_chains.log
+	# the spare cells of the final database, free or used
+	openroad -python -no_init -exit -threads 1 scripts/spare_list.py $(FLOW_RESULTS)/6_final.odb \
+	    $(HANDOFF)/kano_grd_spares.txt > $(HANDOFF)/logs/spare_list.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/logs/spare_list.log; exit 1; }
+	grep '^spare_list' $(HANDOFF)/logs/spare_list.log
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/kano_grd.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/kano_grd.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/kano_grd.spef

@@ -71,6 +71,12 @@ proc eco_path_instances {path} {
         if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
             continue
         }
+        # spare cells (flow/spares.tcl) are dont_touch and stay LVT; a tied
+        # spare is on no path, so this counts none unless one was wired
+        if {[string match spare_* [$inst getName]]} {
+            dict set ::eco_spares_left [$inst getName] 1
+            continue
+        }
         if {$inst ni $instances} {
             lappend instances $inst
         }
@@ -90,6 +96,7 @@ proc eco_swap {inst master} {
     incr ::eco_swaps
 }
 
+set ::eco_spares_left {}
 set ::eco_log [open $eco_report w]
 set ::eco_plan $eco_plan
 set ::eco_swaps 0
@@ -182,6 +189,12 @@ proc eco_output_slack {inst} {
 }
 
 proc eco_recovery_candidate {inst} {
+    # a spare gate has no output net, so it would read as the most slack of
+    # all; spares are dont_touch and stay LVT
+    if {[string match spare_* [$inst getName]]} {
+        incr ::eco_recovery_spares
+        return 0
+    }
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master isSequential] || ![string match *_ASAP7_75t_L [$master getName]]
         || [string match ICG* [$master getName]]} {
@@ -252,7 +265,9 @@ proc eco_below_floors {floors} {
 set recovery_floor [dict get $recovery_floors {all slow}]
 set recovery_room 40.0
 set recovery_batch 2000
+utl::info FLW 1011 "ECO swaps: [dict size $::eco_spares_left] spare cells met on failing paths and left out."
 set candidates {}
+set ::eco_recovery_spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[eco_recovery_candidate $inst]} {
         set slack [eco_output_slack $inst]
@@ -262,6 +277,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
+utl::info FLW 1012 "ECO recovery: $::eco_recovery_spares spare cells left out."
 utl::info FLW 988 [format "ECO recovery: %d LVT logic cells with over %.1f ps of setup slack, floor %.1f ps" \
     [llength $candidates] [expr {$recovery_floor + $recovery_room}] $recovery_floor]
 set recovered {}

@@ -34,7 +34,7 @@ finished = mkdir -p $(STAMPS) && echo $(1) > $(STAMPS)/$(notdir $(2)).sha256
 
 SYNTH_HASH := $(call input_hash,$(RTL_FILES) design.json flow/kano_clock_gate.v flow/config.mk flow/units.py constraints/func.sdc,$(SYNTH_DONT_USE) $(LANES))
 FLOORPLAN_HASH := $(call input_hash,constraints/shift.sdc flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/supply_pins.tcl flow/check_supply.tcl flow/check_sdc.tcl,$(SYNTH_HASH) $(PLACE_DONT_USE))
-PLACE_HASH := $(call input_hash,flow/resize.tcl flow/placed_timing.tcl flow/scan_chains.tcl,$(FLOORPLAN_HASH))
+PLACE_HASH := $(call input_hash,flow/resize.tcl flow/spares.tcl flow/placed_timing.tcl flow/scan_chains.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call input_hash,flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl,$(PLACE_HASH) $(DONT_USE))
 # repair on global-route parasitics over-fixes slew and setup: routed slews have come
 # out up to 14% over those it saw, and setup at a port-fed clock gate 8.9 ps short

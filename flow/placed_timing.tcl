@@ -9,7 +9,33 @@ source [file join [file dirname [info script]] check_supply.tcl]
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
 set messages [utl::teeStringEnd]
-if {[string trim $messages] ne ""} {
+# the spare flops (flow/spares.tcl) have CLK tied low, so each is listed as an
+# unclocked register pin: those pins are left out by name and counted, and a
+# warning whose every pin is a spare's goes with them; anything else stops
+set kept {}
+set spare_pins 0
+set group {}
+foreach line [concat [split $messages \n] [list "end"]] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match " *" $line]} {
+        if {[llength $group]} {
+            set pins [lrange $group 1 end]
+            set others [lsearch -all -inline -not -glob $pins "  spare_*"]
+            incr spare_pins [expr {[llength $pins] - [llength $others]}]
+            if {[llength $others] || ![llength $pins]} {
+                lappend kept [lindex $group 0] {*}$others
+            }
+        }
+        set group [list $line]
+    } else {
+        lappend group $line
+    }
+}
+utl::info FLW 953 "check_setup: $spare_pins spare flop pins left out."
+if {[llength $kept]} {
+    puts [join $kept \n]
     utl::error FLW 951 "check_setup is not clean after placement"
 }
 

@@ -38,8 +38,14 @@ proc clock_source {net} {
 
 # scan flops by clock
 set flops {clk {} pclk {}}
+set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    # spare flops (flow/spares.tcl) are on no chain
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     set clock [clock_source [[$inst findITerm CLK] getNet]]
@@ -49,6 +55,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+utl::info FLW 960 "Scan stitch: $spares spare flops left out."
 
 # up one half of a strip and down the other, in 2.16 um bands that alternate in
 # x, so both chain ends lie at the south edge where the scan pins are

@@ -36,8 +36,13 @@ proc scan_order::fail {message} {
     utl::error FLW 990 "scan order: $message"
 }
 
+# spare flops (spare_*, specification: Spares) are on no chain and are left out
+proc scan_order::is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 proc scan_order::is_flop {inst} {
-    string match SDFH* [[$inst getMaster] getName]
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]}
 }
 
 proc scan_order::is_buffer {inst} {
@@ -185,9 +190,12 @@ proc scan_order::check {block before} {
         lappend misses "chains [dict keys $after], before [dict keys $before]"
     }
     set flops_total 0
+    set spares 0
     foreach inst [$block getInsts] {
         if {[is_flop $inst]} {
             incr flops_total
+        } elseif {[is_spare $inst] && [string match SDFH* [[$inst getMaster] getName]]} {
+            incr spares
         }
     }
     set chained 0
@@ -223,7 +231,7 @@ proc scan_order::check {block before} {
         }
         fail "[llength $misses] misses in the chains as stitched"
     }
-    utl::info FLW 992 "scan order: [dict size $after] chains, $chained flops, each chain with its flops, count, clock and ends."
+    utl::info FLW 992 "scan order: [dict size $after] chains, $chained flops, each chain with its flops, count, clock and ends; $spares spare flops left out."
 }
 
 # names in the first sorted list and not in the second
@@ -342,6 +350,10 @@ proc scan_order::restitch {block} {
     set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10.0}]
     set chains [trace $block]
     set before [summary $chains]
+    set spares [llength [lsearch -all [lmap inst [$block getInsts] {
+        expr {[is_spare $inst] && [string match SDFH* [[$inst getMaster] getName]]}
+    }] 1]]
+    utl::info FLW 1010 "scan order: $spares spare flops left out of the re-stitch."
     lassign [short_scan_inputs $block $margin] short_before shortfall_before
     set totals {0.0 0.0 0 0}
     dict for {k chain} $chains {

@@ -53,9 +53,14 @@ def gated(clock_pin):
 # flops are the sequential standard cells other than clock gates
 flops = 0
 behind_gate = 0
+spares = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if not master.isCore() or not master.isSequential() or is_clock_gate(master):
+        continue
+    # spare flops (spare_*) have their clock tied low and clock nothing
+    if inst.getName().startswith("spare_"):
+        spares += 1
         continue
     clock_pins = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "CLOCK"]
     if len(clock_pins) != 1:
@@ -72,5 +77,5 @@ if flops == 0:
 share = 100.0 * behind_gate / flops
 passed = share >= TARGET
 print(f"gated_share {share:.1f}% ({behind_gate} of {flops} flops behind a clock gate), "
-      f"target at least {TARGET:.0f}%: {'pass' if passed else 'MISS'}")
+      f"target at least {TARGET:.0f}%: {'pass' if passed else 'MISS'}; {spares} spare flops left out")
 sys.exit(0 if passed else 1)

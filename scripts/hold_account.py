@@ -79,9 +79,12 @@ for inst in hold_buffers:
         stop(f"{inst.getName()} is a {inst.getMaster().getName()}, not a buffer")
 
 physical = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
-cells = sum(1 for inst in block.getInsts()
-            if inst.getMaster().isCore() and inst.getMaster().getType() not in physical
-            and not inst.getMaster().getType().startswith("ENDCAP"))
+logic = [inst for inst in block.getInsts()
+         if inst.getMaster().isCore() and inst.getMaster().getType() not in physical
+         and not inst.getMaster().getType().startswith("ENDCAP")]
+# spare cells (spare_*) are tied off and carry no path
+spares = sum(1 for inst in logic if inst.getName().startswith("spare_"))
+cells = len(logic) - spares
 
 
 # every sink of a hold buffer: at the end of its buffer chain, and the
@@ -162,7 +165,7 @@ total = len(hold_buffers)
 inside = sum(1 for inst in hold_buffers if "/" in inst.getName())
 print(f"hold_account {total} hold buffers, {total - inside} at the top and {inside} inside modules "
       f"({', '.join(f'{name} {count}' for name, count in masters.most_common())}), "
-      f"{100.0 * total / cells:.1f}% of {cells} logic cells")
+      f"{100.0 * total / cells:.1f}% of {cells} logic cells ({spares} spare cells left out)")
 
 
 def share(count):

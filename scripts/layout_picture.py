@@ -38,15 +38,47 @@ WIRE_COLOURS = {
 
 def write_def(database, folder):
     def_file = os.path.join(folder, "layout.def")
+    spare_file = os.path.join(folder, "spares.txt")
     script = os.path.join(folder, "write_def.tcl")
     with open(script, "w") as handle:
         handle.write(f"read_db {{{os.path.abspath(database)}}}\n")
         handle.write(f"write_def {{{def_file}}}\n")
+        # the spare cells' boxes, in microns, for the island marks
+        handle.write(f"set out [open {{{spare_file}}} w]\n"
+                     "set dbu [[ord::get_db_block] getDbUnitsPerMicron]\n"
+                     "foreach inst [[ord::get_db_block] getInsts] {\n"
+                     "    if {[string match spare_* [$inst getName]]} {\n"
+                     "        set box [$inst getBBox]\n"
+                     "        puts $out [list [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
+                     " [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]\n"
+                     "    }\n"
+                     "}\n"
+                     "close $out\n")
     result = subprocess.run(["openroad", "-no_init", "-exit", script],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0 or not os.path.exists(def_file):
         sys.exit(f"layout_picture: openroad could not write the DEF of {database}\n{result.stdout[-2000:]}")
     return def_file
+
+
+# each spare island as one box around its cells, widened to 3 um so that it
+# shows at the picture's scale
+def mark_spares(layout, spare_file):
+    islands = {}
+    with open(spare_file) as handle:
+        for line in handle:
+            name, x1, y1, x2, y2 = line.split()
+            island = name.split("_")[1]
+            box = db.DBox(float(x1), float(y1), float(x2), float(y2))
+            islands[island] = islands[island] + box if island in islands else box
+    layer = layout.layer(db.LayerInfo("SPARES"))
+    for box in islands.values():
+        centre = box.center()
+        half_w = max(box.width(), 3.0) / 2
+        half_h = max(box.height(), 3.0) / 2
+        layout.top_cell().shapes(layer).insert(
+            db.DBox(centre.x - half_w, centre.y - half_h, centre.x + half_w, centre.y + half_h))
+    return len(islands)
 
 
 def read_layout(def_file):
@@ -152,6 +184,8 @@ def layer_style(info):
         return dict(frame=0xff0000, fill=0xff0000, dither=0, width=0)
     if name == "PLACEMENT_BLK":
         return dict(frame=0x808080, fill=0x808080, dither=5, width=1)
+    if name == "SPARES":
+        return dict(frame=0x000000, fill=0xff00ff, dither=0, width=1)
     if "OBS" in name or "PIN" in name:
         return None
     if base in WIRE_COLOURS:
@@ -205,6 +239,8 @@ def _draw_order(info):
         return 3
     if name.startswith("USE"):
         return 100
+    if name == "SPARES":
+        return 200
     if base.startswith("M") and base[1:].isdigit():
         return 10 + int(base[1:])
     return 50
@@ -222,13 +258,15 @@ def main():
     with tempfile.TemporaryDirectory(prefix="layout_picture_") as folder:
         def_file = write_def(arguments.database, folder)
         layout = read_layout(def_file)
+        islands = mark_spares(layout, os.path.join(folder, "spares.txt"))
         with open(def_file) as handle:
             def_units = next(int(line.split()[3]) for line in handle if line.startswith("UNITS DISTANCE MICRONS"))
     if arguments.guides:
         gcells, worst, counts = guide_usage(layout, arguments.guides, def_units)
         bands = ", ".join(f"{counts.get(name, 0)} at {round(100 * low)}% or more" for low, name in USE_BANDS)
         print(f"layout_picture: {gcells} gcells with guides, fullest {100 * worst:.0f}% of its tracks; {bands}")
-    draw(layout, arguments.picture, arguments.width, os.path.basename(arguments.database))
+    draw(layout, arguments.picture, arguments.width,
+         f"{os.path.basename(arguments.database)}, {islands} spare islands marked")
 
 
 if __name__ == "__main__":

@@ -195,10 +195,15 @@ for chain in range(chain_count):
         net = net_of(instances[target][2].get("QN", ""))
         parity ^= 1
 
-scan_flops = sum(1 for master, name, pins in instances if is_scan_flop(master))
-off_chains = scan_flops - len(on_chains)
+# spare flops (spare_*) are tied off and on no chain
+spare_flops = {index for index, (master, name, pins) in enumerate(instances)
+               if is_scan_flop(master) and name.startswith("spare_")}
+scan_flops = sum(1 for master, name, pins in instances if is_scan_flop(master)) - len(spare_flops)
+off_chains = scan_flops - len(on_chains - spare_flops)
+if on_chains & spare_flops:
+    broken.append(f"{len(on_chains & spare_flops)} spare flops on a chain")
 print(f"scan_shift: {len(instances)} cells, {scan_flops} scan flops, {len(chains)} of {chain_count} chains traced, "
-      f"{off_chains} scan flops on no chain")
+      f"{off_chains} scan flops on no chain, {len(spare_flops)} spare flops left out")
 for chain, length, parity in chains:
     print(f"scan_shift: chain {chain}: {length} flops, scan_out {'inverts' if parity else 'follows'} scan_in")
 for message in broken:
@@ -303,7 +308,7 @@ for chain, length, parity in chains:
     else:
         delivered += 1
 
-passed = delivered == chain_count and off_chains == 0
+passed = delivered == chain_count and off_chains == 0 and not on_chains & spare_flops
 print(f"scan_shift {delivered} of {chain_count} chains deliver the {PATTERN_BITS}-bit pattern, "
       f"{len(on_chains)} of {scan_flops} scan flops on chains: {'pass' if passed else 'MISS'}")
 sys.exit(0 if passed else 1)

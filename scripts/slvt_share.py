@@ -20,9 +20,14 @@ if block is None:
 # fill, decap, tap and endcap cells carry no logic and come in every threshold, so they are left out
 physical = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
 thresholds = collections.Counter()
+spares = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if not master.isCore() or master.getType() in physical or master.getType().startswith("ENDCAP"):
+        continue
+    # spare cells (spare_*) are LVT by design and carry no logic until used
+    if inst.getName().startswith("spare_"):
+        spares += 1
         continue
     name = master.getName()
     for suffix in ("_ASAP7_75t_SL", "_ASAP7_75t_SRAM", "_ASAP7_75t_L", "_ASAP7_75t_R"):
@@ -42,5 +47,5 @@ share = 100.0 * thresholds["SL"] / cells
 passed = share <= TARGET
 print(f"slvt_share {share:.1f}% ({thresholds['SL']} of {cells} logic cells; "
       f"L {thresholds['L']}, R {thresholds['R']}, SRAM {thresholds['SRAM']}), "
-      f"target at most {TARGET:.0f}%: {'pass' if passed else 'MISS'}")
+      f"target at most {TARGET:.0f}%: {'pass' if passed else 'MISS'}; {spares} spare cells left out")
 sys.exit(0 if passed else 1)
