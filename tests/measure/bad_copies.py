@@ -21,14 +21,20 @@ def load():
 
 database, block = load()
 swapped = 0
+spares = 0
 for inst in block.getInsts():
     name = inst.getMaster().getName()
+    # spare cells are dont_touch (a swap stops the session) and slvt_share
+    # leaves them out
+    if inst.getName().startswith("spare_"):
+        spares += 1
+        continue
     if name.endswith("_ASAP7_75t_L") or name.endswith("_ASAP7_75t_R"):
         twin = database.findMaster(name.rsplit("_", 1)[0] + "_SL")
         if twin is not None and inst.swapMaster(twin):
             swapped += 1
 odb.write_db(database, os.path.join(out, "slvt.odb"))
-print(f"bad_copies: {swapped} cells swapped to SLVT in slvt.odb")
+print(f"bad_copies: {swapped} cells swapped to SLVT in slvt.odb, {spares} spare cells left out")
 
 database, block = load()
 clock_net = block.findBTerm("clk").getNet()
@@ -36,6 +42,9 @@ moved = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if not master.isSequential() or master.getName().startswith("ICG") or master.isBlock():
+        continue
+    # a spare flop's clock pin is tied low, not on a clock
+    if inst.getName().startswith("spare_"):
         continue
     for iterm in inst.getITerms():
         if iterm.getMTerm().getSigType() == "CLOCK" and iterm.getNet() is not None and iterm.getNet() != clock_net:
