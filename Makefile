@@ -5,10 +5,10 @@ PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= python3
 CONFIG = signoff/kano_grd.toml
 
-.PHONY: ci model-test cases-check own-tests macro-clock function early measure-faults scan-order spares signoff signoff-checks handoff readback-fault
+.PHONY: ci model-test cases-check own-tests macro-clock function early measure-faults scan-order spares eco-function eco-mutants signoff signoff-checks handoff readback-fault
 
 # the checks run on every landing
-ci: model-test cases-check own-tests function check-floorplan measure-faults scan-order spares early
+ci: model-test cases-check own-tests function eco-function check-floorplan measure-faults scan-order spares early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -48,6 +48,23 @@ scan-order: place
 # fail on bad copies (an island removed, an input left open and others)
 spares: place
 	bash tests/spares/run.sh $(FLOW_RESULTS)/3_place.odb build/spares
+
+# release 1.3.1's change as a patch on a copy (eco/): the counter test passes on
+# the patched RTL and fails, on the hold checks alone, on the checkout's frozen
+# RTL; the patched model's tests pass; the locked bench passes on the patched
+# design through the ECO's sign-off configuration
+ECO_DESIGN = build/eco/design
+eco-function:
+	bash eco/apply.sh $(ECO_DESIGN)
+	BUILD=$(CURDIR)/build/eco/tests bash eco/tests/run.sh rtl
+	BUILD=$(CURDIR)/build/eco/tests bash eco/tests/run.sh frozen
+	cd $(ECO_DESIGN) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+	signoff run signoff/kano_grd_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco_function
+
+# the counter test on mutants of the new term, none of which the locked bench
+# reaches (eco/tests/mutants.sh); outside CI
+eco-mutants:
+	BUILD=$(CURDIR)/build/eco/mutants bash eco/tests/mutants.sh
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
