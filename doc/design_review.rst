@@ -310,3 +310,48 @@ before work began; these are its findings and how each was met.
        clean rebuild.
      - Run record
      - Run 16's hold account is the baseline (``runs/16-release-1.1-rebuild.rst``); ``BUFx2_ASAP7_75t_R`` at 0.0729 um2: 3,157 fewer buffers account for 230.1 of the 230.3 um2 of cell area that run 17 saves
+
+Releases 1.3 and 1.3.1 review
+-----------------------------
+
+The plan for release 1.3 (spare cells in the base layers) and release 1.3.1
+(the error counters held at 2^31, made as a metal-only change on those
+spares) was reviewed before work began. R20 and R21 bear on release 1.3 and
+are met here; R22 to R24 bear on release 1.3.1 and are listed with it.
+
+.. list-table:: Release 1.3 review
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R20
+     - The ECO's leakage recovery takes every combinational LVT cell whose
+       output slack clears its floor; a spare gate has no output net, so it
+       reads as the most slack of all and is swapped first, and swapping a
+       ``dont_touch`` cell stops the session: release 1.3 would never reach
+       its final database.
+     - high
+     - The ECO's threshold swaps and its leakage recovery leave ``spare_*``
+       out by name and print how many (``FLW-1011``, ``FLW-1012``).
+     - Release 1.3's clean rebuild reaching its final database with every
+       spare LVT and unchanged (``scripts/check_spares.py`` on the final
+       database)
+     - Run 18: the clean rebuild reached its final database; the ECO's swaps met no spare on a failing path and its recovery left all 880 out (``FLW-1011``, ``FLW-1012``); the island check on the final database finds every spare LVT, of its master and ``dont_touch`` as built
+   * - R21
+     - The placement stage's ``check_setup -no_clock`` stops on any
+       unclocked register pin; the spare flops, with ``CLK`` tied low, give
+       one each, so the placement stage and every CI step after it would
+       fail.
+     - medium
+     - ``flow/placed_timing.tcl`` leaves the spare flops' pins out by name
+       and prints how many (``FLW-0953``); any other pin still stops the
+       stage. So does every other script that walks cells (specification,
+       Spares).
+     - CI on the placed database with spares (``make spares``,
+       ``make scan-order``, ``make early``)
+     - Run 18: the placement stage left the 55 spare flops' clock pins out (``FLW-0953``) and passed; CI passes with ``make spares``, ``make scan-order`` and ``make early`` on the placed database with spares, and ``make measure-faults`` once its bad copies left the spares as they are (53c0a7c)

@@ -6,13 +6,14 @@ a 1.1 GHz main clock (``clk``) and a 200 MHz APB clock (``pclk``), takes
 records on its west edge, streams flushes out of its east edge below a notch
 in its north-east corner, and has APB, scan, clocks and resets on its south
 edge. Every table names the run that made it. The supply drop, the clocks,
-the timing models, the interface arcs and power are from run 17 (release 1.2,
-commit 44aa8a3, whose scan chains follow the clock tree and whose ECO
-moves logic cells with setup slack to spare to RVT), which passes sign-off in
-both modes (``func`` and ``shift``) at SS, TT and FF. The outline, pins,
-supply pins, layers and crossings are from run 13 (commit 5cb3eb3, release
-1.0) and were not redrawn for releases 1.1 and 1.2, whose floorplan, pins and
-power grid are unchanged.
+the timing models, the interface arcs, the spares and power are from run 18
+(release 1.3, commit 57b39cc, which adds spare-cell islands to release 1.2's
+block, whose scan chains follow the clock tree and whose ECO moves logic
+cells with setup slack to spare to RVT), which passes sign-off in both modes
+(``func`` and ``shift``) at SS, TT and FF. The outline, pins, supply pins,
+layers and crossings are from run 13 (commit 5cb3eb3, release 1.0) and were
+not redrawn for releases 1.1 to 1.3, whose floorplan, pins and power grid are
+unchanged.
 The function at the ports is specified in the interface document.
 
 ``make handoff`` writes the views below from the routed database, and
@@ -209,10 +210,10 @@ The specification limits static drop inside the block to 3% of 0.7 V (21 mV)
 on each rail, measured from the M9 pins with every pin shape held at the ideal
 supply. The limit is the block's own. The drop in the chip grid above the pins
 is outside it and adds to it, so the chip budgets that drop separately. With
-the full-load power of 107.2 mW at TT, run 17 measured the drops below
+the full-load power of 107.3 mW at TT, run 18 measured the drops below
 (sign-off ``ir`` check).
 
-.. list-table:: Static drop (run 17)
+.. list-table:: Static drop (run 18)
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -221,11 +222,11 @@ the full-load power of 107.2 mW at TT, run 17 measured the drops below
      - Limit
      - Worst point
    * - VDD
-     - 1.29% (9.05 mV)
+     - 1.10% (7.69 mV)
      - 3% (21 mV)
-     - A clock buffer of bank 3's accumulator at (129.654, 68.85)
+     - A bank 6 accumulator flop at (159.327, 42.93)
    * - VSS
-     - 1.86% (13.0 mV)
+     - 1.39% (9.76 mV)
      - 3% (21 mV)
      - A bank 3 accumulator flop at (139.725, 68.04)
 
@@ -238,7 +239,7 @@ resistance of the M9 straps themselves falls in the chip's share, and the chip
 grid must tap each shape at short intervals. The specification (Power grid)
 puts the drop along a core strap at 2.2 mV when it is fed every 20 um and
 14 mV when it is fed every 50 um. At full load the block draws about 157 mA on
-each rail (108.08 mW at 0.7 V, of which 79.44 mW is the SRAM estimate, see
+each rail (107.30 mW at 0.7 V, of which 79.43 mW is the SRAM estimate, see
 `Power`_).
 
 
@@ -294,12 +295,12 @@ clock, as the late rising arrival with the constraints' 5% derate on extracted
 parasitics, one corner in each OpenROAD session (``scripts/clock_report.tcl``).
 The nine macros' clock pins are left out. Each takes the clock through its
 own clock gate, on a branch from an early point of the tree, about 70 ps (SS)
-ahead of the flops that drive it (see the specification, Memories); in run 17
-the lead is 55.5 to 82.4 ps at SS and 29.6 to 48.6 ps at FF. The clock gates
+ahead of the flops that drive it (see the specification, Memories); in run 18
+the lead is 56.8 to 91.4 ps at SS and 38.9 to 54.1 ps at FF. The clock gates
 open only in cycles in which the macro is read or written, so a chip-level
 clock check that expects a free-running clock at a macro pin does not apply.
 
-.. list-table:: Insertion delay to the flops in ps (run 17)
+.. list-table:: Insertion delay to the flops in ps (run 18)
    :header-rows: 1
    :widths: 14 14 12 12 12 12 24
 
@@ -312,45 +313,45 @@ clock check that expects a free-running clock at a macro pin does not apply.
      - Flops
    * - ``clk``
      - SS
-     - 229.4
-     - 290.6
-     - 338.5
-     - 109.2
+     - 248.8
+     - 296.0
+     - 355.7
+     - 107.0
      - 6,828
    * - ``clk``
      - TT
-     - 167.4
-     - 212.7
-     - 248.0
-     - 80.7
+     - 182.6
+     - 216.6
+     - 261.4
+     - 78.8
      - 6,828
    * - ``clk``
      - FF
-     - 132.2
-     - 168.6
-     - 197.1
-     - 64.9
+     - 143.3
+     - 171.4
+     - 208.1
+     - 64.8
      - 6,828
    * - ``pclk``
      - SS
-     - 170.3
-     - 189.9
-     - 195.9
-     - 25.6
+     - 170.2
+     - 187.4
+     - 195.2
+     - 25.0
      - 261
    * - ``pclk``
      - TT
-     - 125.4
-     - 140.0
-     - 145.0
-     - 19.7
+     - 125.2
+     - 137.9
+     - 144.5
+     - 19.2
      - 261
    * - ``pclk``
      - FF
-     - 99.3
-     - 111.5
-     - 116.2
-     - 16.9
+     - 99.2
+     - 109.5
+     - 115.8
+     - 16.6
      - 261
 
 Port budgets count from the clock's mean arrival at its registers. Each
@@ -360,7 +361,7 @@ Sign-off holds every port register, a flop that takes or drives a port, within
 5% of the period of that mean. The second table is from sign-off's ``clocks``
 check in ``func`` (406 port registers on ``clk``, 249 on ``pclk``).
 
-.. list-table:: Mean clock arrival and port registers in ps (run 17)
+.. list-table:: Mean clock arrival and port registers in ps (run 18)
    :header-rows: 1
    :widths: 14 14 24 28 20
 
@@ -371,33 +372,33 @@ check in ``func`` (406 port registers on ``clk``, 249 on ``pclk``).
      - Limit
    * - ``clk``
      - SS
-     - 271.0
-     - 28.2
+     - 275.9
+     - 35.4
      - 45.45
    * - ``clk``
      - TT
-     - 198.6
-     - 19.0
+     - 202.2
+     - 25.1
      - 45.45
    * - ``clk``
      - FF
-     - 157.6
-     - 14.1
+     - 160.2
+     - 19.1
      - 45.45
    * - ``pclk``
      - SS
-     - 177.2
-     - 16.5
+     - 174.7
+     - 14.2
      - 250
    * - ``pclk``
      - TT
-     - 130.9
-     - 12.6
+     - 128.8
+     - 10.7
      - 250
    * - ``pclk``
      - FF
-     - 104.3
-     - 10.5
+     - 102.4
+     - 8.8
      - 250
 
 To balance an interface, the chip delivers the clock to the block's pin
@@ -632,7 +633,7 @@ A chain of odd length therefore delivers ``scan_in`` inverted at ``scan_out``,
 and flop k of a chain, counted from 1 at ``scan_in``, captures the shifted bit
 inverted k - 1 times. Test patterns must allow for this.
 
-.. list-table:: Scan chains (run 17)
+.. list-table:: Scan chains (run 18)
    :header-rows: 1
    :widths: 14 16 16 54
 
@@ -657,8 +658,9 @@ In ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is held at 1.
 ``scan_en`` drives the scan enable of every flop and the test input of every
 clock gate, so every gated flop shifts. The block has no other test-mode pin.
 The shift simulation (``scripts/scan_shift.py``) drove both clocks from one
-source and carried a 96-bit pattern through all nine chains of run 17's final
-netlist, with the inversion as in the table. No test patterns exist.
+source and carried a 96-bit pattern through all nine chains of run 18's final
+netlist, with the inversion as in the table. The spare flops (see `Spares`_)
+are on no chain. No test patterns exist.
 
 The SRAM macros' clock gates are closed in ``shift`` (their enables are ANDed
 with the inverse of ``scan_en``), so shift itself neither writes a macro nor
@@ -668,6 +670,32 @@ that were shifted in, so a bank or the kernel table can take a stray write
 before ``rst_n`` clears the control flops. The banks are cleared by the
 128-cycle clear after ``rst_n``. The kernel table must be loaded again over APB
 after any scan session, before records are sent (interface, Kernel table).
+
+
+Spares
+------
+
+From release 1.3 the block carries 55 spare islands, 880 cells
+and 80.2 um2 in all (specification, Spares), in the base layers of every
+release from then on. ``make handoff`` writes the list of the final database
+to ``kano_grd_spares.txt`` (also kept in ``views/``): one line per cell with
+its island, instance, master, the lower-left corner of its placement in um
+and ``free`` or ``used``. A cell is used once its output has a load or an
+input has left its island's tie nets.
+
+A metal-only change takes the free cells nearest the logic that it changes:
+every row site lies within 18.98 um of an island's centre on run 18's
+final database (the specification asks 20 um), and each control unit within
+3.3 um. The gates and tie cells are ``dont_touch``: a change clears
+``dont_touch`` on the cells it wires and on no others, disconnects their inputs
+from the tie nets, and leaves every other spare as it is. The spare flop is an
+``SDFHx1`` with ``CLK``, ``D``, ``SI`` and ``SE`` tied low; wired into the
+design it needs a clock from the tree and a place on a chain, which a
+metal-only change can give it only where a clock net runs near.
+
+The spares draw leakage alone: 0.75 uW (all 880 cells) at TT (sign-off's power report of run
+18, idle load). Sign-off needs no entry for them, and the project's scripts
+that walk cells leave them out by name and print how many.
 
 
 Timing models
@@ -767,14 +795,14 @@ Every table is in ``func``.
 .. include:: interface_arcs.inc
 
 Through the models every port has its flat slack, bit by bit, to within
-0.01 ps at each corner for setup and hold (run 17,
-``build/handoff/readback/ports_*.tsv``; the first table above; run 16 gave the
-same for release 1.1), so the models
+0.01 ps at each corner for setup and hold (run 18,
+``build/handoff/readback/ports_*.tsv``; the first table above; runs 16 and 17
+gave the same for releases 1.1 and 1.2), so the models
 cost the chip no slack at any port and give none away. Read the same way,
 release 1.0's models gave up to 46.5 ps more setup slack and 48.2 ps more hold
 slack than flat timing at SS, and 27.5 and 26.0 ps at FF (run 14), and
 ``make readback-fault`` shows the read-back missing port checks on them at
-each corner (run 17).
+each corner (run 18).
 
 
 Power
@@ -782,10 +810,10 @@ Power
 
 Power is measured at TT on the routed netlist with extracted parasitics, from
 the activity of three testbench runs, each over a window that leaves out the
-kernel table load and the flush. Figures are from run 17 (sign-off ``power``
+kernel table load and the flush. Figures are from run 18 (sign-off ``power``
 runs and ``scripts/power_ratios.py``).
 
-.. list-table:: Power at TT in mW (run 17)
+.. list-table:: Power at TT in mW (run 18)
    :header-rows: 1
    :widths: 26 18 12 18 14 12
 
@@ -797,27 +825,31 @@ runs and ``scripts/power_ratios.py``).
      - Cells against full load
    * - Full
      - ``test=workload``
-     - 107.22
-     - 79.44
-     - 27.78
+     - 107.30
+     - 79.43
+     - 27.87
      - 100%
    * - Quarter (records in one slot in four)
      - ``test=quarter``
-     - 50.76
+     - 50.81
      - 42.85
-     - 7.91
+     - 7.96
      - 28.5%
    * - Idle
      - ``test=idle``
-     - 31.67
+     - 31.71
      - 30.66
-     - 1.01
-     - 3.7%
+     - 1.05
+     - 3.8%
 
 Release 1.2's ECO moves 32,140 logic cells whose setup slack allows it from
 LVT to RVT, whose leakage is about a tenth, and its scan order removes 3,157
 hold buffers; against release 1.1 (run 16) the cells draw 0.865 mW less at
 full load, and their leakage at idle falls from 76.9 to 39.8 uW (run 17).
+Release 1.3 adds 880 spare cells, which leak 0.75 uW at TT and switch
+nothing (run 18); against release 1.2 the block draws 0.07, 0.04 and
+0.03 mW more at full, quarter and idle load, the spares' leakage and a new
+placement and tree (1,440 hold buffers against 1,185).
 
 The macro figure is an estimate: the fake macros' Liberty power plus the
 specification's per-macro figures (3.5 mW for each bank and 1.5 mW for the
@@ -849,9 +881,9 @@ What was not checked
   cells' pins and extracted no device.
 * The drop is static, with ideal supplies at the M9 pins. Dynamic drop and
   electromigration were not judged.
-* The margins are small. Setup slack is +26.1 ps at SS and hold slack
-  +5.3 ps at FF, and the farthest ``clk`` port register lies 28.2 ps from the
-  mean, of the 45.45 ps allowed (run 17).
+* The margins are small. Setup slack is +32.3 ps at SS and hold slack
+  +4.1 ps at FF, and the farthest ``clk`` port register lies 35.4 ps from the
+  mean, of the 45.45 ps allowed (run 18).
 * Scan was simulated for shift alone. No test patterns exist, so fault
   coverage is not known.
 * The handshake guard after ``apb_presetn`` was simulated at the planned clock

@@ -626,6 +626,51 @@ sizes come from the per-unit table of trial synthesis, with room for repair,
 clock and hold buffers.
 
 
+Spares
+------
+
+From release 1.3 the base layers carry spare cells, so that a functional
+change after tape-out can be made in metal alone. A spare island is 16 LVT
+cells placed together: 2 ``INVx2``, 2 ``NAND2xp5``, 2 ``NOR2xp33``,
+``AOI21xp5``, ``OAI21xp5``, ``OA21x2``, ``AO21x1``, ``AOI22xp5``,
+``XOR2xp5``, ``BUFx4`` and one ``SDFHx1`` (the block's own scan flop), with a
+``TIELOx1`` and a ``TIEHIx1`` for their inputs, 1.46 um2 in two rows of
+2.7 um. LVT, because a metal-only change cannot change a cell's threshold and
+a patch on a near-critical path needs the faster cell. The cells are named
+``spare_<island>_<cell>``, with the island a two-digit number and the cell
+one of ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``,
+``nor2_1``, ``aoi21``, ``oai21``, ``oa21``, ``ao21``, ``aoi22``, ``xor2``,
+``buf``, ``flop``, ``tielo`` and ``tiehi``.
+
+Every input is tied (the inputs of the NAND2s, the AOI22, the OA21 and the
+AO21 high, the rest low) and every output is open. The gates and tie cells are
+``dont_touch``, so that no repair removes or resizes them; the spare flop is
+not, since the tree builder stops on a ``dont_touch`` flop, and its ``CLK``,
+``D``, ``SI`` and ``SE`` are tied low, so it is neither a clock sink nor on a
+chain.
+
+Every row site lies within 20 um (Manhattan) of an island's centre, and each
+control unit (``apb``, ``cdc``, ``counters``, ``ingress``, ``flush``) has an
+island within 10 um of its cells' centroid. The islands stand on a square grid
+turned 45 degrees with 24 um between nearest islands, the lattice that covers
+most per island with distance counted Manhattan (its interior lies within
+17 um of an island). A grid point in a macro, a halo, a pin channel or a bin
+of 5.4 um over 70% placement density moves to the nearest free point; islands
+are then added where the macros' channels and the edges leave a site over
+18.5 um from one (1.5 um is left for legalisation) or a control unit's
+centroid over 8 um from one, and islands that neither reach needs are taken
+out again. The islands are created on the global placement, before it is
+legalised (``flow/spares.tcl``, part of the placement stage).
+
+Spares draw leakage only, since no input switches. Every project script that
+walks the block's cells leaves them out by name and prints how many: the
+placement stage's ``check_setup``, the scan stitch and re-stitch with its
+chain check, the ECO's threshold swaps and leakage recovery, the gated and
+SLVT shares, the hold account and the scan shift simulation. The project's own
+check (``scripts/check_spares.py``) holds the placed and the final database to
+this section; ``make handoff`` writes the spare list (``kano_grd_spares.txt``).
+
+
 Power
 -----
 
@@ -762,6 +807,35 @@ and the run record).
      - 1.01
      - 30.66
      - 31.71
+
+Release 1.3 (run 18) adds 880 spare cells (see `Spares`_), which draw 0.75 uW
+of leakage at TT and switch nothing; the block's power stays within 0.08 mW of
+release 1.2's at every load, the spares and a new placement and tree together.
+
+.. list-table:: Power at TT, release 1.3, run 18 (mW)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Load
+     - Block
+     - Standard cells
+     - Macros
+     - Block in run 17
+   * - Full
+     - 107.30
+     - 27.87
+     - 79.43
+     - 107.22
+   * - Quarter
+     - 50.81
+     - 7.96
+     - 42.85
+     - 50.76
+   * - Idle
+     - 31.71
+     - 1.05
+     - 30.66
+     - 31.67
 
 
 Power grid

@@ -194,3 +194,13 @@ on, WNS, TNS and hold are sign-off's, on extracted parasitics at every corner
      - 0 (router and sign-off)
      - 6,749.5 (sign-off cell area)
      - `17-release-1.2.rst <17-release-1.2.rst>`_
+   * - 18
+     - 57b39cc
+     - release 1.3: spare-cell islands in the base layers (55 islands, 880 cells), one clean rebuild, SIGNOFF PASS under ``--release``; hold at SS and output hold more than 5 ps below run 17's
+     - +32.3 (sign-off, SS)
+     - 0
+     - +4.1 ps at FF
+     - 0
+     - 0 (router and sign-off)
+     - 6,849.3 (sign-off cell area)
+     - `18-release-1.3.rst <18-release-1.3.rst>`_
