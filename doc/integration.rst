@@ -546,7 +546,9 @@ sees.
        releases the hold. ``STATUS`` has no reset.
    * - Other domain
      - APB keeps answering. ``STATUS.ready`` reads 0, a ``KCMD`` write ends
-       with PSLVERR, and a counter read ends with PSLVERR and data 0.
+       with PSLVERR, and a counter read ends with PSLVERR and data 0. One that
+       starts within one ``pclk`` cycle after ``rst_n`` falls can wait until
+       ``rst_n`` rises.
      - The main domain keeps running and takes ``CTRL.hold`` as 0
    * - First access after
      - ``s_axis_tready`` rises no earlier than 128 cycles after the first edge
@@ -606,8 +608,8 @@ between the clocks. A chip that times the block flat, from its netlist and
 parasitics, must keep these four exceptions and must not replace them by
 asynchronous clock groups, which would drop the 909 ps bound.
 
-The guard on the APB handshake after ``apb_presetn`` assumes that ``clk`` is
-much faster than ``pclk``. Only the planned ratio of 5.5 to 1 was simulated.
+The APB handshake and its guard after ``apb_presetn`` need ``clk`` to run at
+least 5.5 times as fast as ``pclk`` (1.1 GHz against 200 MHz or slower).
 
 
 Scan

@@ -19,7 +19,9 @@ Ports
 -----
 
 The main clock ``clk`` runs at 1.1 GHz (909 ps) and the APB clock ``pclk`` at
-200 MHz. The two clocks are asynchronous. In scan shift both run at 100 MHz.
+200 MHz. The two clocks are asynchronous. The APB handshake and its guard after
+``apb_presetn`` need ``clk`` to run at least 5.5 times as fast as ``pclk``
+(1.1 GHz against 200 MHz or slower). In scan shift both run at 100 MHz.
 Both resets are active low and synchronous to their own clock. Every other
 signal is active high.
 
@@ -362,9 +364,10 @@ and equal to the channel's phase on that axis, the held taps are reused and
 ``KREUSES`` counts one. Otherwise the word is read from the table, ``KREADS``
 counts one, and the tag takes the phase and becomes valid. A channel with no
 cell in the subgrid makes no read and no reuse. Every kernel table write
-carried out through ``KCMD`` invalidates both tags, and so does ``rst_n``. The
-tags are kept across records and flushes. It follows that at idle ``KREADS``
-plus ``KREUSES`` is twice ``CHANNELS``.
+carried out through ``KCMD`` invalidates both tags, and so does ``rst_n``. A
+table read leaves them unchanged. The tags are kept across records and
+flushes. It follows that at idle ``KREADS`` plus ``KREUSES`` is twice
+``CHANNELS``.
 
 
 Flush
@@ -540,13 +543,13 @@ read as zero and ignore writes.
 
 ``STATUS.ready`` is 1 when the main domain is out of reset and has finished
 the clear that follows it. ``STATUS`` has no reset, so the first read after
-``apb_presetn`` shows the true state. Its bits lag the main domain by a few
-``pclk`` cycles.
+``apb_presetn`` shows the true state. A ``STATUS`` read shows the main
+domain's state of at most four ``pclk`` cycles before the read completes.
 
 ``ID``, ``CTRL``, ``STATUS``, ``KADDR`` and ``KDATA0`` to ``KDATA2`` are held
-on ``pclk`` and answered there. A ``KCMD`` write and a counter read are carried
-out by the main domain through a request and acknowledge handshake across the
-clocks, and the APB access waits until the acknowledge returns.
+on ``pclk``. A ``KCMD`` write and a counter read while ``STATUS.ready`` is 1
+are carried out by the main domain through a request and acknowledge handshake
+across the clocks, and the APB access waits until the acknowledge returns.
 
 
 APB transfers
@@ -554,9 +557,13 @@ APB transfers
 
 ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops, so every
 access has at least one wait state. An access answered on ``pclk`` has exactly
-one. Its access phase lasts two cycles, with ``apb_pready`` high in the second.
-An access carried out by the main domain keeps ``apb_pready`` low until the
-acknowledge has crossed back, which takes several ``pclk`` cycles.
+one. Every access other than a ``KCMD`` write or a counter read while
+``STATUS.ready`` is 1, error responses included, is answered on ``pclk``. Its
+access phase lasts two cycles, with ``apb_pready`` high in the second. An
+access carried out by the main domain keeps ``apb_pready`` low until the
+acknowledge has crossed back, which takes at most seven ``pclk`` cycles of
+access phase at the rated clocks, apart from the waits around ``rst_n`` given
+under `Main reset`_.
 ``apb_pslverr`` is low except in the cycle that completes an access with an
 error, and ``apb_prdata`` is 0 whenever ``apb_pslverr`` is 1.
 
@@ -580,8 +587,8 @@ error, and ``apb_prdata`` is 0 whenever ``apb_pslverr`` is 1.
      - PSLVERR, read data 0
 
 The main domain judges idle and ready for itself when it carries out a
-``KCMD`` write. A ``STATUS`` value that is a few cycles old can therefore cost
-an error response but never a wrong result.
+``KCMD`` write. An old ``STATUS`` value (see Registers_) can therefore cost an
+error response but never a wrong result.
 
 
 Idle and hold
@@ -599,10 +606,10 @@ A pending header alone counts as idle. It is kept while the input is held,
 while the block is idle and through kernel table loads. Only a flush command, a
 new header or ``rst_n`` removes it.
 
-Writing 1 to ``CTRL.hold`` holds ``s_axis_tready`` low from a few ``clk``
-cycles after the write completes. Beats may still be accepted until then. The
-hold applies to every beat kind, flush commands included, but work already
-accepted runs to completion.
+Writing 1 to ``CTRL.hold`` holds ``s_axis_tready`` low no later than four
+``clk`` cycles after the write completes. Beats may still be accepted until
+then. The hold applies to every beat kind, flush commands included, but work
+already accepted runs to completion.
 The block therefore always reaches idle while the input is held, provided that
 the flush output is eventually drained. This gives software a safe order for
 loading the kernel table:
@@ -629,8 +636,9 @@ eight footprint rows all lie in the subgrid takes 8 cycles, so with the input
 never empty the block sustains one channel every 8 cycles (137.5 million
 channels per second) and one record every 32 cycles. At four lanes every row
 takes two cycles, even when one half of it has no column in the subgrid, which
-gives one channel every 16 cycles. A row outside the subgrid takes no cycle,
-and a channel with fewer rows in the subgrid takes fewer cycles.
+gives one channel every 16 cycles. A row outside the subgrid takes no cycle. A
+channel that needs both table reads takes at least two cycles, and a record at
+least five.
 
 For the first channel of a record entering an idle block, the first cell write
 into the subgrid comes at most 15 cycles after the visibility beat's handshake
@@ -743,9 +751,9 @@ The APB side keeps working. ``CTRL``, ``KADDR`` and ``KDATA0`` to ``KDATA2``
 keep their values and answer as usual, so a hold that was set applies again
 after the clear. ``STATUS.ready`` reads 0 during the reset and the clear. A
 ``KCMD`` write in that time ends with PSLVERR and changes nothing, and a counter
-read ends with PSLVERR and read data 0. An access that was already waiting for
-the main domain when ``rst_n`` fell waits while ``rst_n`` is low and then
-completes.
+read ends with PSLVERR and read data 0. A ``KCMD`` write or counter read that
+starts before ``rst_n`` falls, or within one ``pclk`` cycle after, can wait
+while ``rst_n`` is low and then completes.
 
 APB reset
 ~~~~~~~~~
@@ -755,8 +763,8 @@ domain one cycle later. ``apb_pready`` is cleared directly from
 ``apb_presetn``. It is low while ``apb_presetn`` is low and for at least the
 four ``pclk`` cycles that follow the first edge that samples it high. After
 that it stays low until the acknowledge of any access abandoned by the reset
-has fallen. An access that starts in this time waits and then completes with
-its own response.
+has fallen. An access that starts while ``apb_presetn`` is low or in this time
+waits and then completes with its own response.
 
 ``CTRL``, ``KADDR`` and ``KDATA0`` to ``KDATA2`` return to 0, which releases the
 hold. An access in progress is abandoned. The main domain keeps running
@@ -796,9 +804,11 @@ Requests that meet
    * - APB access while ``rst_n`` is low or during the clear after it
      - A ``KCMD`` write ends with PSLVERR and changes nothing. A counter read
        ends with PSLVERR and read data 0. Other registers answer as usual.
+       One that starts within one ``pclk`` cycle after ``rst_n`` falls can
+       instead wait until ``rst_n`` rises (see `Main reset`_).
    * - APB access while ``apb_presetn`` is low, or in the following cycles
-     - Not accepted while ``apb_presetn`` is low. An access that starts just
-       after it waits, as described under `APB reset`_.
+     - Not accepted while ``apb_presetn`` is low. An access that starts while
+       it is low or just after it waits, as described under `APB reset`_.
    * - ``rst_n`` during a ``KCMD`` write or counter read
      - The access completes after ``rst_n`` rises. If it completes without
        error, it took effect. If it ends with PSLVERR, a counter read returns
