@@ -26,6 +26,8 @@ own-tests:
 	$(PYTHON) tests/lanes4/run.py
 	bash tests/macroclock/run.sh
 	bash tests/macroclock/bad_table_gate.sh
+	bash tests/crossreset/run.sh
+	bash tests/crossreset/bad_acknowledge.sh
 
 # every macro access has its clock edge, and a table gate on the fetch stage's valid bit is seen to miss
 macro-clock:

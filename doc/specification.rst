@@ -1367,6 +1367,13 @@ counter with the reference model.
        after reset.
    * - ``tests/lanes4``
      - The testbench built with ``LANES`` = 4
+   * - ``tests/crossreset``
+     - Icarus, at the ports of ``kano_grd``. APB accesses while ``rst_n`` is
+       low, after the first ``apb_presetn`` and after a second one, each
+       answered on ``pclk``. A ``KCMD`` table write and a counter read caught
+       by ``rst_n``, each completing after ``rst_n`` rises, and the table word
+       and read data that follow. Its bad copy, with the crossing's
+       acknowledge set instead of cleared by reset, must fail it.
 
 The project's own scripts also run a scan shift simulation through every chain
 on the netlist, and compute the targets that the sign-off command does not
@@ -1376,7 +1383,7 @@ placed design to the floorplan and scan targets (utilization, keep-outs, pin
 sides, macro orientation, chains and routing layers).
 
 Test inputs written by the project are kept in ``tests/cases/`` and files taken
-from elsewhere in ``tests/fixtures/``. No run has been made yet.
+from elsewhere in ``tests/fixtures/``.
 
 
 Targets

@@ -149,7 +149,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, checks that the bench's vectors are what
 the model gives, runs the project's own tests (accumulator forwarding, first-write
 latency, four-state reset, the bench at `LANES` = 4, a clock edge for every
-macro access and that check's miss on a bad copy), runs
+macro access and that check's miss on a bad copy, APB accesses while `rst_n`
+is low and `KCMD` and counter accesses caught by `rst_n`, and that test's
+failures on a bad copy), runs
 `signoff run signoff/kano_grd.toml --only lock,design,bench,coverage,mutants`,
 takes the block through synthesis, floorplan, placement and scan stitching, holds the
 placed block to the floorplan and scan targets (`scripts/check_floorplan.py`),
